@@ -1,0 +1,229 @@
+Interface of the memory bandwidth regulator
+===========================================
+
+The regulator (``mbr_top``) takes requests from the L2 slices on two
+valid/ready ports, issues them to the DRAM controller on two credit-based
+ports, and is configured over APB. It contains four copies of the bank slice
+(``mbr_slice``, instances ``u_slice0`` to ``u_slice3``). All core ports are
+synchronous to the rising edge of ``clk``; the APB ports are synchronous to
+``apb_clk``, which is asynchronous to ``clk``.
+
+Ports of mbr_top
+----------------
+
+=================== ===== ======= =====================================================
+Port                Dir   Width   Function
+=================== ===== ======= =====================================================
+``clk``             in    1       core clock, 1.111 ns
+``rst_n``           in    1       core reset, active low, asserted asynchronously
+``apb_clk``         in    1       APB clock, 10 ns
+``apb_rst_n``       in    1       APB reset, active low, asserted asynchronously
+``req0_valid``      in    1       request port 0 valid
+``req0_ready``      out   1       request port 0 ready (registered)
+``req0_data``       in    72      request port 0 word (command and parity)
+``req1_valid``      in    1       request port 1 valid
+``req1_ready``      out   1       request port 1 ready (registered)
+``req1_data``       in    72      request port 1 word
+``req_throttle``    out   8       per-instance request to stop sending (registered)
+``iss0_valid``      out   1       issue port 0 valid (registered)
+``iss0_data``       out   64      issue port 0 command word (registered)
+``iss0_credit``     in    1       issue port 0 credit return, one credit per cycle high
+``iss1_valid``      out   1       issue port 1 valid
+``iss1_data``       out   64      issue port 1 command word
+``iss1_credit``     in    1       issue port 1 credit return
+``apb_psel``        in    1       APB select
+``apb_penable``     in    1       APB enable
+``apb_pwrite``      in    1       APB write
+``apb_paddr``       in    12      APB byte address (bits 1:0 ignored)
+``apb_pwdata``      in    32      APB write data
+``apb_prdata``      out   32      APB read data
+``apb_pready``      out   1       APB ready
+``apb_pslverr``     out   1       APB error
+``scan_en``         in    1       scan shift enable
+``scan_mode``       in    1       scan mode (bypasses reset synchronizers, enables clock gates)
+``scan_in``         in    11      scan chain inputs
+``scan_out``        out   11      scan chain outputs
+=================== ===== ======= =====================================================
+
+Scan chains 0 to 7 are the slices' (chain ``2s`` and ``2s+1`` of slice ``s``),
+chains 8 and 9 the top's ``clk`` registers and chain 10 its ``apb_clk``
+registers. In the functional mode ``scan_en`` and ``scan_mode`` are 0.
+
+Request and issue words
+-----------------------
+
+A request is 72 bits. Bits 63:0 are the command word, and the issue word is
+that command word, unchanged.
+
+======== ==================================================================
+Bits     Field
+======== ==================================================================
+31:0     line address ``a`` in the partition (128-byte lines)
+35:32    sector mask (32-byte sectors)
+38:36    instance
+40:39    traffic class
+41       write
+63:42    tag, returned by the controller to the requester
+71:64    even parity, bit ``64+k`` over bits ``8k+7:8k``
+======== ==================================================================
+
+The address maps as column ``a[2:0]``, pseudo-channel ``pc = a[5:3]``,
+bank ``a[9:6]`` and row ``a[24:10]``. The target slice is
+``a[7:6] ^ a[4:3]`` (bank[1:0] XOR pc[1:0]), the local bank in that slice is
+``{pc, bank[3:2]}`` (0 to 31), and the issue port is ``pc[2]`` (``a[5]``).
+A request with any of ``a[31:25]`` set is counted as an address error and
+carried unchanged. A request whose parity is wrong is counted as a parity
+error, its tag is recorded if it is the first since the counter was last
+cleared, and it is carried unchanged.
+
+The token cost of a request is the number of set bits of its sector mask,
+and 1 for an empty mask.
+
+Request ports
+-------------
+
+A request is accepted at a rising edge of ``clk`` where ``reqN_valid`` and
+``reqN_ready`` are both high. ``reqN_ready`` is registered; it is low during a
+core reset and until the core has initialized (``STATUS.ready``), and it is
+low while the port's two-entry ingress buffer cannot take another request.
+The requester must keep ``reqN_data`` stable only in the cycle of acceptance.
+Port 0 is older than port 1 in the same cycle. Of two requests accepted in
+different cycles, the earlier one is older, whatever its port.
+
+``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
+``i``. The L2 must stop within 8 cycles of the edge at which it samples the
+bit high; up to 16 requests of that instance may still arrive. The bit rises
+when the park queue of instance ``i`` has 20 free entries or fewer, and falls
+when it has 32 or more.
+
+Issue ports
+-----------
+
+Issue port ``p`` carries every request whose ``a[5]`` is ``p``. The
+controller samples ``issP_data`` at a rising edge where ``issP_valid`` is high;
+there is no back-pressure other than credits. Each issue uses one credit. The
+credit counter of each port resets to 0, and the controller returns a credit
+by holding ``issP_credit`` high for one cycle for each entry it frees,
+including its full queue depth after reset. Credits are ignored while the core
+is in reset. The controller must share ``rst_n`` and may return its first
+credit no earlier than the 8th rising edge of ``clk`` after ``rst_n`` rises;
+the regulator takes credits from the 5th edge on. A counter saturates at 63.
+
+Ordering
+--------
+
+Requests of one instance to one bank (same slice and local bank) are issued
+in the order of acceptance. Requests of one instance keep their order from
+acceptance to the crossbar FIFOs. Requests of different instances, or of one
+instance to different banks, may be issued in any order. The regulator never
+drops, duplicates or changes a request.
+
+Ports of mbr_slice
+------------------
+
+All ports are synchronous to ``clk``. Outputs are registered.
+
+==================== ===== ====== ======================================================
+Port                 Dir   Width  Function
+==================== ===== ====== ======================================================
+``clk``              in    1      core clock
+``rst_n``            in    1      synchronous reset, active low, registered at the top
+``enq_valid``        in    1      request from the crossbar
+``enq_data``         in    64     command word
+``enq_credit``       out   1      one cycle high for each input buffer entry freed
+``iss_valid``        out   1      issued request
+``iss_data``         out   64     command word of the issued request
+``iss_credit``       in    2      one cycle high on bit ``p`` for each egress FIFO entry of port ``p`` freed
+``epoch``            in    1      one-cycle pulse every 4,096 cycles
+``cnt_conflict``     out   128    conflict counts of the last epoch, instance ``i`` in bits ``16i+15:16i``
+``wgt_value``        in    32     selector weight of instance ``i`` in bits ``4i+3:4i``
+``cfg_batch``        in    4      row hits per bank before a waiting miss takes the bank (1 to 15)
+``scan_en``          in    1      scan shift enable
+``scan_mode``        in    1      scan mode
+``scan_in``          in    2      scan chain inputs
+``scan_out``         out   2      scan chain outputs
+==================== ===== ====== ======================================================
+
+The top holds 8 credits for each slice's input buffer and the slice holds 4
+credits for each of its two egress FIFOs at the top; both counters reset to
+their full depth, since both ends are reset by ``rst_n``. The top never sends
+a slice more requests than its queue store holds (128) or more than 64 for one
+issue port.
+
+APB registers
+-------------
+
+Registers are 32 bits wide. Reserved bits read 0 and writes to them are
+ignored. An address that no register decodes reads 0 and completes without
+error. ``RW`` registers are read back as written, ``RO`` registers ignore
+writes, and ``RC`` counters are cleared by a write of any value.
+
+=============== ======================== ==== ======= ===================================================
+Address         Name                     Type Reset   Contents
+=============== ======================== ==== ======= ===================================================
+0x000           CTRL                     RW   0x80    [0] regulation enable, [7:4] batch limit (0 reads as written, acts as 1)
+0x004           STATUS                   RO   --      [0] core ready, [1] any park queue non-empty
+0x008           EPOCH_COUNT              RO   0       epochs since core reset, wraps
+0x010           PARITY_ERRORS            RC   0       [15:0] parity errors, saturating
+0x014           PARITY_TAG               RO   0       [21:0] tag of the first parity error, [31] valid; cleared with PARITY_ERRORS
+0x018           ADDRESS_ERRORS           RC   0       [15:0] requests with a[31:25] not zero, saturating
+0x01C           ISSUE_CREDITS            RO   0       [5:0] credits of issue port 0, [13:8] of port 1
+0x020           REWEIGHT                 RW   0x4     [3:0] conflict shift ``S`` of the weight rule
+0x100+16b       BUCKET_RATE[b]           RW   0       [15:0] refill per cycle in 1/256 sector
+0x104+16b       BUCKET_BURST[b]          RW   0x40    [11:0] burst limit in sectors; a value below 4 is stored as 4
+0x108+16b       BUCKET_LEVEL[b]          RO   --      [19:0] level in 1/256 sector
+0x300+4i        SHARE[i]                 RW   0x10    [7:0] queue entries per slice that instance ``i`` may hold (0 to 128)
+0x320+4i        WEIGHT_BASE[i]           RW   0x8     [3:0] base selector weight of instance ``i``
+0x340+4i        WEIGHT[i]                RO   0x8     [3:0] weight in use for instance ``i``
+0x400+16i       ADMITTED[i]              RC   0       requests of instance ``i`` admitted without parking, wraps
+0x404+16i       PARKED[i]                RC   0       requests of instance ``i`` parked, wraps
+0x408+16i       ISSUED[i]                RC   0       requests of instance ``i`` issued, wraps
+0x40C+16i       CONFLICTS[i]             RO   0       [17:0] conflicts caused by instance ``i`` in the last epoch, all slices
+=============== ======================== ==== ======= ===================================================
+
+Bucket ``b`` is ``4 * instance + class`` (0 to 31). The level of every bucket
+resets to its burst limit (64 sectors).
+
+An APB access takes at least four ``apb_clk`` cycles, since the register file
+lives in the core domain and is reached through a request/acknowledge
+handshake. ``apb_pready`` stays low until the core has answered. While the
+core domain is in reset, an access completes with ``apb_pslverr`` high and
+read data 0, and changes nothing. While the APB domain is in reset,
+``apb_pready`` is low and no access is taken.
+
+Resets
+------
+
+``rst_n`` must be held low for at least 40 ns and at least 8 ``clk`` edges;
+``apb_rst_n`` for at least 4 ``apb_clk`` edges. Both are asserted
+asynchronously and released through a two-stage synchronizer in their own
+domain. The core's synchronized reset is registered once more before it
+reaches the slices and the top's core registers.
+
+A reset of the core domain alone clears every request held in the regulator,
+the token levels (to their burst limits), all counters and the core-side
+configuration registers to their reset values; the APB domain keeps running,
+and its accesses complete with an error until the core is ready again. A
+reset of the APB domain alone ends any access in progress without a response;
+a write whose request had reached the core may or may not take effect. The
+core domain and the traffic through it are not disturbed.
+
+Where requests meet
+-------------------
+
+=================================================== ======================================================================
+Case                                                Outcome
+=================================================== ======================================================================
+both request ports on one bucket in one cycle       both are charged; port 0 is judged first, port 1 on what is left
+two releases and new requests on one bucket         releases are judged first, lane 0 before lane 1, then port 0, port 1
+port 0 parks or waits, port 1 of the same instance  port 1 parks or waits too
+port 1 waits, later port 0 of the same instance     the port 0 request waits behind the older one
+a release and new traffic on one lane               the release takes the lane; a displaced request gets the lane
+                                                    in the next cycle in which it can proceed, and the two alternate
+two lanes to one slice                              both are written into that slice's crossbar FIFO, lane 0 first
+enqueue and issue on one queue in one cycle         the issue takes the old head; the enqueue sees the updated queue
+issue reads the link of a tail being written        the new link is used (bypass)
+enqueue to a queue whose last entry just issued     the queue is treated as empty; the request becomes its head
+APB access during a core reset                      error response, no effect
+APB access during an APB reset                      not accepted
+=================================================== ======================================================================
