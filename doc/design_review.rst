@@ -1,0 +1,184 @@
+Design review of the memory bandwidth regulator
+===============================================
+
+Reviewers who had no part in the plan read the statement of work and the plan
+before any design work. They worked concrete cases through the plan step by
+step, recomputed its budgets and reported only faults that they could show
+with a failing case (DR-1 to DR-10). A second set of cases (DR2-1 to DR2-5)
+came later from reading the plan and the statement of work again. Nothing was
+simulated or run by the reviewers. The fixes are part of *Specification of the
+memory bandwidth regulator*, and the last column names the testbench run,
+model or flow run that checks each of them.
+
+A serious fault loses, duplicates or reorders requests, starves a port or an
+instance, or misses a target of the statement of work. A medium fault costs
+throughput in a case outside the targets, or makes a flow step fail until the
+floorplan is changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - In one cycle port 0 carries a four-sector write of an instance whose
+       bucket is short, and port 1 a one-sector read of the same instance and
+       line that still fits. The write parks, the read is admitted, and the
+       read issues ahead of the write.
+     - serious
+     - A port 1 request parks or is held whenever a port 0 request of its
+       instance parks or is held in the same cycle. Crossbar FIFOs are written
+       in acceptance order.
+     - ``test=order`` (this pair), ``test=bucket``, message model
+   * - DR-2
+     - An instance far over its rate fills its 64-entry park queue in about 32
+       cycles. Its next request can be neither admitted nor parked, ready falls,
+       and both ports then carry every instance at that instance's rate.
+     - serious
+     - ``req_throttle`` stops the instance at the L2 while its park queue
+       still has room for every request in flight. Burst limits never go below
+       the largest cost. Ready low stays as the last resort.
+     - ``test=throttle`` (one instance far over its rate while the others'
+       throughput is measured)
+   * - DR-3
+     - Eight parked instances whose rates add up to two per cycle get one,
+       since one release per cycle was allowed. Two parks and a head refill
+       can ask one single-port park SRAM for three accesses in a cycle.
+     - serious
+     - Two releases per cycle. The two oldest entries of each park queue are
+       in flops, and a four-entry write buffer ahead of the SRAMs is searched
+       on each refill, which has priority. Deep parking is stated as limited
+       to one request per cycle.
+     - ``test=park`` (release rate under parking stress), message model (park
+       buffer)
+   * - DR-4
+     - An entry once linked to another and then freed is reused as the only
+       request of a queue and goes straight to a slot. At its issue the stale
+       link loads another queue's request, which then issues twice. Writing
+       occupancy decrements also needed an SRAM port that one enqueue per
+       cycle leaves no room for.
+     - serious
+     - Stale links read as no successor (now through the successor-valid flop
+       of DR2-1). An issue without a successor clears the queue's non-empty
+       bit. Occupancy is the tail's sequence number minus the head's, so
+       nothing is decremented. An enqueue whose old tail issued between its
+       state read and its write-back treats the queue as empty.
+     - pipeline model, ``test=order`` (an enqueue to a queue whose only entry
+       issues at the same edge and at the edge before)
+   * - DR-5
+     - Four instances keep all 32 slots of a slice busy, so a fifth never gets
+       a slot, its share fills and in-order parking stops all its traffic.
+       With the credits of issue port 0 withheld, port 0 queues take every
+       slot and port 1 stops too.
+     - serious
+     - The window is split into a half per issue port, each instance is given
+       a slot in each half, and a queue that has used its batch yields its
+       slot to a waiting queue. A slice holds at most 64 entries per issue
+       port.
+     - ``test=starve``, ``test=credits`` (one port's credits withheld while
+       the other keeps its rate)
+   * - DR-6
+     - A slot refills two cycles after its issue. A queue with eight hits to
+       one row loses the bank to another instance's miss in that gap, and
+       16 requests turn into 16 activates.
+     - serious
+     - Each link carries a same-row bit. While a hitting queue refills with
+       that bit set, misses to its bank wait, up to the batch limit.
+     - ``test=rowrun`` (two instances' row runs in one bank, issue order
+       checked)
+   * - DR-7
+     - An issue credit counter loaded over APB after reset lets 16 requests
+       reach a controller that holds 8 before the write lands. Credits
+       returned during a reset of the core alone are lost.
+     - serious
+     - Credit counters reset to zero and the controller returns its depth as
+       credits after reset. Credits are ignored during a core reset, and the
+       controller is reset by the same ``rst_n``.
+     - ``test=credits``, ``test=reset`` (credits pulsed during and after the
+       core reset)
+   * - DR-8
+     - At about 1.6 W/mm2 over the slices, a model with one source point per
+       bump at a 50 um pitch gives an estimated 2.7% drop in this kit, above
+       the top's share of 1.5% at the time and above the whole 2%.
+     - serious
+     - Each bump is modeled as its pad's footprint on the M9 straps, a VDD and
+       a VSS bump stand over each channel's group of four slice SRAMs, and
+       the split is 1.6% for the top and 0.4% for the slice.
+     - first static IR run of each level (pending)
+   * - DR-9
+     - A near-square die forces a band of at least 84 um. At 102 um the top's
+       content filled about a quarter of the band, and nothing stood east of
+       the monitor site, which left a plain gap of about 100 um between the
+       northeast and southeast slices.
+     - medium
+     - The die is about 232 x 232 um with an 84 um band. The park SRAMs and
+       the park logic stand east of the monitor site, and the floorplan note
+       gives the band's density.
+     - floorplan check in CI (channel widths, keep-out)
+   * - DR-10
+     - The north edge has 156 pins for a 12 um window over the channel. On M5
+       at every other track the window has 125 slots, so the first pin
+       placement fails.
+     - medium
+     - Request and issue pins alternate on M3 and M5, which gives 250 slots,
+       and a margin strip between the die edge and the slices widens the
+       window where needed.
+     - pin placement run, floorplan check in CI (pin sides and layers)
+   * - DR2-1
+     - Entry 5 is linked to entry 9, and both issue. Entry 9 is then allocated
+       twice, so its one-bit generation is back to its old value, and it
+       waits in another queue. Entry 5 is allocated as the only request of a
+       queue and issues. Its stale link to 9 passes the generation check, and
+       the other queue's request is loaded and issues twice.
+     - serious
+     - One successor-valid flop per entry, cleared when the entry is allocated
+       and set when its own link is written, with a bypass when the link is
+       written at the edge of the issue.
+     - pipeline model, ``test=order``
+   * - DR2-2
+     - Port 1 accepts a request of an instance while port 0 is idle, and the
+       request is held because a release takes lane 1. At the next edge port 0
+       accepts a request of the same instance to the same bank, which the plan
+       ranks older because it is on port 0. It is admitted first and issues
+       ahead of the older request.
+     - serious
+     - Each ingress head carries its acceptance age relative to the other
+       port's head, and a head waits while the other port holds an older
+       request of its instance.
+     - ``test=order``, message model
+   * - DR2-3
+     - The controller, released from the same ``rst_n`` through a shorter
+       synchronizer, returns its queue depth as credits from the 2nd edge after
+       ``rst_n`` rises. The regulator's counters leave reset at the 4th or 5th
+       edge, so those credits are lost for good and the port runs short of
+       credits, or stops.
+     - serious
+     - The controller returns no credit before the 8th edge after ``rst_n``
+       rises, and the regulator counts credits from the 5th.
+     - ``test=reset`` (first credit at exactly the 8th edge), ``test=credits``
+   * - DR2-4
+     - Releases had to come from different instances, so a single parked
+       instance whose rate allows two requests per cycle drains at one. Once
+       parking reaches the SRAMs every request costs a write and a read on two
+       single-port macros, so eight instances with deep backlogs also drain at
+       one per cycle in all.
+     - medium
+     - Partly fixed. Two releases per cycle may come from one instance, from
+       its two heads in order, the older on lane 0. The SRAM path stays at
+       one request per cycle and is stated as the deep-parking limit. The
+       case of eight instances with backlogs in the SRAMs remains open.
+     - ``test=park``, message model
+   * - DR2-5
+     - A release takes precedence over new traffic for its lane. While parked
+       backlogs are released on both lanes in every cycle, both ports keep
+       ready low, and new requests of instances with tokens and empty park
+       queues wait for as long as the backlogs last.
+     - serious
+     - A port whose admissible request loses its lane to a release is owed the
+       lane and takes it in the next cycle in which its request can proceed,
+       so the lane alternates between releases and new traffic.
+     - ``test=starve``, message model
