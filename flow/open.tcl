@@ -1,0 +1,106 @@
+set level $::env(LEVEL)
+set flow_dir [file dirname [file normalize [info script]]]
+set out $::env(STAGE_OUT)
+file mkdir $out
+source $flow_dir/asap7.tcl
+source $flow_dir/$level/settings.tcl
+
+set_thread_count $::env(THREADS)
+
+# technology, cells and macros
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+    read_liberty $lib
+}
+
+# design, from the netlist or the previous stage
+if {[file extension $::env(STAGE_IN)] eq ".odb"} {
+    read_db $::env(STAGE_IN)
+} else {
+    read_verilog $::env(STAGE_IN)
+    link_design $level
+}
+
+read_sdc $::env(STAGE_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $dont_use
+
+# tool settings that plain OpenROAD lacks, where the tool has them
+if {[file exists $::env(PNR_HOOKS)]} {
+    source $::env(PNR_HOOKS)
+}
+proc run_hook {step} {
+    if {[info commands pnr_hook] ne ""} { pnr_hook $step }
+}
+run_hook opened
+
+proc save_stage {name} {
+    global out
+    write_db $out/$name.odb
+    write_def $out/$name.def
+    write_verilog -remove_cells $::physical_cells $out/$name.v
+}
+
+# cell mix: logic, buffers and inverters, flops, clock gates, macros, Vt shares
+proc report_cells {file} {
+    set counts [dict create total 0 buffers 0 inverters 0 flops 0 scan_flops 0 clock_gates 0 macros 0 physical 0 L 0 R 0 SL 0]
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name [$master getName]
+        if {[$master isBlock]} {
+            dict incr counts macros
+            continue
+        }
+        if {[$master getType] ne "CORE"} {
+            dict incr counts physical
+            continue
+        }
+        dict incr counts total
+        set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        switch -glob $name {
+            BUF* - HB* { dict incr counts buffers }
+            INV* { dict incr counts inverters }
+            SDF* { dict incr counts scan_flops; dict incr counts flops }
+            DFF* - ASYNC* { dict incr counts flops }
+            ICG* { dict incr counts clock_gates }
+        }
+        regexp {_ASAP7_75t_(\w+)$} $name -> vt
+        dict incr counts $vt
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set total [dict get $counts total]
+    set handle [open $file w]
+    dict for {key value} $counts { puts $handle [format "%-12s %7d" $key $value] }
+    puts $handle [format "%-12s %7d" logic [expr {$total - [dict get $counts buffers] - [dict get $counts inverters]}]]
+    puts $handle [format "%-12s %7.1f" slvt_pct [expr {100.0 * [dict get $counts SL] / max($total, 1)}]]
+    puts $handle [format "%-12s %9.1f" cell_um2 [expr {$area / $dbu / $dbu}]]
+    close $handle
+}
+
+proc report_stage {name} {
+    global out
+    set handle [open $out/timing.rpt w]
+    puts $handle "setup wns [worst_slack -max] tns [total_negative_slack -max]"
+    puts $handle "hold wns [worst_slack -min] tns [total_negative_slack -min]"
+    close $handle
+    report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup_paths.rpt
+    report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_paths.rpt
+    report_checks -path_delay max -from [all_inputs] -group_path_count 5 -digits 1 > $out/input_paths.rpt
+    report_checks -path_delay max -to [all_outputs] -group_path_count 5 -digits 1 > $out/output_paths.rpt
+    set macro_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macro_pins {*}[get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+        }
+    }
+    report_checks -path_delay max -from $macro_pins -group_path_count 5 -digits 1 > $out/macro_paths.rpt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/limits.rpt
+    report_design_area > $out/area.rpt
+    report_tns
+    report_wns
+    report_worst_slack -min
+}

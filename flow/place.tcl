@@ -1,0 +1,26 @@
+source [file join [file dirname [info script]] open.tcl]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# first placement, for the stitching by location
+global_placement -skip_io -density $place_density
+source $flow_dir/scan_stitch.tcl
+
+# placement with timing and routes in view
+global_placement -timing_driven -routability_driven -density $place_density
+run_hook placed
+
+# repair, with a buffer tree on scan_en and the other pins held by case analysis
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# timing and congestion at placement
+estimate_parasitics -placement
+report_stage place
+set_global_routing_layer_adjustment $signal_layers 0.25
+global_route -verbose -congestion_report_file $out/congestion.rpt -allow_congestion
+report_cells $out/cells.rpt
+save_stage place
