@@ -104,3 +104,19 @@ check-floorplan-case: $(BUILD)/mbr_slice/place/place.odb
 # the slice through placement, its checks, and the placed netlist against the rtl
 ci-flow:
 	$(MAKE) LEVEL=mbr_slice place checks check-floorplan eqcheck
+
+# continuous integration: the sign-off command's early groups, the slice's flow, and each level's constraints
+SIGNOFF ?= signoff
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-signoff ci-early
+ci: ci-signoff ci-flow check-floorplan-case ci-early
+
+ci-signoff:
+	$(SIGNOFF) run signoff/mbr_slice.toml --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_slice
+	$(SIGNOFF) run signoff/mbr_top.toml --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
+
+ci-early: ci-flow
+	$(MAKE) LEVEL=mbr_top synth
+	$(SIGNOFF) run signoff/mbr_slice.toml --early $(BUILD)/mbr_slice/place/place.def --out $(BUILD)/ci/early_mbr_slice
+	$(SIGNOFF) run signoff/mbr_top.toml --early $(BUILD)/mbr_top/synth/synth.v --out $(BUILD)/ci/early_mbr_top
