@@ -1,5 +1,6 @@
 include tools/tools.mk
 include flow/asap7.mk
+-include flow/mbr_top/top.mk
 
 LEVELS := mbr_slice mbr_top
 LEVEL ?= mbr_slice
