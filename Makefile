@@ -1,6 +1,9 @@
 include tools/tools.mk
 include flow/asap7.mk
 -include flow/mbr_top/top.mk
+-include scripts/checks.mk
+include model/murphi/model.mk
+.DEFAULT_GOAL := all
 
 LEVELS := mbr_slice mbr_top
 LEVEL ?= mbr_slice
@@ -16,17 +19,25 @@ export BLOCK_LIBS ?=
 STAMP := flow/stamp.sh
 FLOW_FILES := flow/asap7.mk flow/asap7.tcl flow/open.tcl $(PNR_TOOL_FILES)
 
-.PHONY: all synth floorplan place checks eqcheck ci-flow check-floorplan check-floorplan-case images FORCE
+.PHONY: all synth floorplan place cts grt route final gds views checks eqcheck ci-flow check-floorplan check-floorplan-case images FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-all: place
+# the slice from its rtl to the layout and the views that the top reads
+.DEFAULT_GOAL := all
+all:
+	$(MAKE) LEVEL=mbr_slice gds views
+
+STAGES := floorplan place cts grt route final
 
 synth: $(BUILD)/$(LEVEL)/synth/synth.v
-floorplan: $(BUILD)/$(LEVEL)/floorplan/floorplan.odb
-place: $(BUILD)/$(LEVEL)/place/place.odb
+$(foreach stage,$(STAGES),$(eval $(stage): $(BUILD)/$(LEVEL)/$(stage)/$(stage).odb))
+gds: $(BUILD)/$(LEVEL)/final/final.gds
 
-$(foreach level,$(LEVELS),$(foreach stage,synth floorplan place,$(eval $(stage)-$(level): ; $$(MAKE) LEVEL=$(level) $(stage))))
+$(foreach level,$(LEVELS),$(foreach stage,synth $(STAGES) gds views,$(eval $(stage)-$(level): ; $$(MAKE) LEVEL=$(level) $(stage))))
+
+# the layout's constraints: a level's own flow file where it has one, else its functional mode
+flow_sdc = $(firstword $(wildcard constraints/$(1)_flow.sdc) constraints/$(1)_func.sdc)
 
 # synthesis, redone when the rtl files of the level, its constraints or the script change
 define synth_rules
@@ -48,16 +59,61 @@ endef
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.md5: $(3) FORCE
 	@$(STAMP) $$@ $(3) flow/$(2).tcl $(4) $(FLOW_FILES) $$(wildcard flow/$(1)/*.tcl) \
-	  constraints/$(1)_func.sdc "$(THREADS)"
+	  constraints/$(1)_func.sdc $(call flow_sdc,$(1)) "$(THREADS)"
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
-	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$$(@D) STAGE_SDC=constraints/$(1)_func.sdc \
+	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$$(@D) STAGE_SDC=$(call flow_sdc,$(1)) \
 	  $(PNR_RUN) flow/$(2).tcl > $$(@D)/$(2).log 2>&1 || (tail -30 $$(@D)/$(2).log; exit 1)
+	@if [ -f $$(@D)/timing.rpt ]; then cat $$(@D)/timing.rpt; fi
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth/synth.v,flow/grid.tcl flow/scan_swap.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/floorplan/floorplan.odb,flow/scan_stitch.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,$(BUILD)/$(level)/place/place.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grt,$(BUILD)/$(level)/cts/cts.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),route,$(BUILD)/$(level)/grt/grt.odb)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),final,$(BUILD)/$(level)/route/route.odb)))
+
+# GDS: the cells' layouts merged under the final DEF; the SRAMs have no layout and stay empty.
+# KLayout finds the LEFs from the DEF's folder and drops the vias without an error when they
+# miss, so the technology file is a run-time copy with paths from that folder.
+GDS_ALLOW_EMPTY := fake.*
+CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define gds_rules
+$(BUILD)/$(1)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) --reference-dir $$(@D)
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/klayout.lyt
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def \
+	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd tech_file=$$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; exit 1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
+
+# views for the level above: the LEF abstract and a Liberty model for each corner, one
+# session a corner, from the functional constraints less the input drivers
+BLOCK_VIEW_CORNERS := SS TT FF
+
+define block_view_rules
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_SS.lib &: $(BUILD)/$(1)/final/final.odb flow/views.tcl constraints/$(1)_func.sdc
+	@mkdir -p $$(@D)
+	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_OUT=$$(@D) VIEW_CORNER=SS \
+	  VIEW_LEF=$$(@D)/$(1).lef $(PNR_RUN) flow/views.tcl > $$(@D)/views_SS.log 2>&1 || (tail -20 $$(@D)/views_SS.log; exit 1)
+
+$(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib: $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb flow/views.tcl constraints/$(1)_func.sdc
+	@mkdir -p $$(@D)
+	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_OUT=$$(@D) VIEW_CORNER=$$* \
+	  VIEW_LEF= $(PNR_RUN) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || (tail -20 $$(@D)/views_$$*.log; exit 1)
+endef
+
+$(eval $(call block_view_rules,mbr_slice))
+
+views: $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(foreach corner,$(BLOCK_VIEW_CORNERS),$(BUILD)/$(LEVEL)/views/$(LEVEL)_$(corner).lib)
 
 FORCE:
 
@@ -79,7 +135,7 @@ $(BUILD)/$(1)/place/floorplan_check.log: $(BUILD)/$(1)/place/place.odb scripts/c
 	@grep -E "^core|targets" $$@
 
 $(BUILD)/$(1)/%.png: $(BUILD)/$(1)/%.def flow/image.tcl
-	IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_NETS=false QT_QPA_PLATFORM=offscreen \
+	IMAGE_DEF=$$< IMAGE_PNG=$$@ IMAGE_NETS=$$(if $$(filter route/%,$$*),true,false) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -exit flow/image.tcl > $$@.log 2>&1
 endef
 
@@ -91,7 +147,7 @@ $(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
 checks: $(BUILD)/$(LEVEL)/place/checks.rpt
 eqcheck: $(BUILD)/$(LEVEL)/eqcheck/report.json
 check-floorplan: $(BUILD)/$(LEVEL)/place/floorplan_check.log
-images: $(BUILD)/$(LEVEL)/floorplan/floorplan.png $(BUILD)/$(LEVEL)/place/place.png
+images: $(foreach stage,floorplan place route,$(BUILD)/$(LEVEL)/$(stage)/$(stage).png)
 
 # the check must refuse settings that break the targets
 check-floorplan-case: $(BUILD)/mbr_slice/place/place.odb
