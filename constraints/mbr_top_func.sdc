@@ -57,7 +57,10 @@ set_output_delay {*}$apb -max 5000 [get_ports {scan_out[10]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[10]}]
 
 # resets are asserted asynchronously and released through the synchronizers; the
-# bound keeps assertion within one period of its own clock, hold has no meaning there
+# bound keeps assertion within one period of its own clock, hold has no meaning there;
+# the input delay of 0 only gives the bound its start
+set_input_delay {*}$core 0 [get_ports rst_n]
+set_input_delay {*}$apb 0 [get_ports apb_rst_n]
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports apb_rst_n]
