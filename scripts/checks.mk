@@ -1,0 +1,104 @@
+-include tools/sim.mk
+
+STA ?= sta
+COMMA := ,
+CHECKS := $(BUILD)/checks
+SLICES := u_slice0 u_slice1 u_slice2 u_slice3
+export STA
+
+.PHONY: own-checks own-checks-cases xcheck slvt-share scan-shift flat-timing flat-timing-trial flat-timing-trial-top \
+  xcheck-case slvt-share-case scan-shift-case flat-timing-case
+
+own-checks: xcheck slvt-share scan-shift flat-timing
+
+# no control output X or Z after reset, rtl and netlists
+XCHECK := python3 scripts/xcheck.py
+
+xcheck:
+	$(XCHECK) --level mbr_slice --out $(CHECKS)/xcheck/mbr_slice_rtl
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_rtl
+	$(XCHECK) --level mbr_slice --out $(CHECKS)/xcheck/mbr_slice_synth --netlist $(BUILD)/mbr_slice/synth/synth.v
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_synth \
+	  --netlist $(BUILD)/mbr_top/synth/synth.v --netlist $(BUILD)/mbr_slice/synth/synth.v
+	$(XCHECK) --level mbr_slice --out $(CHECKS)/xcheck/mbr_slice_final --netlist $(BUILD)/mbr_slice/final/final.v
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_final \
+	  --netlist $(BUILD)/mbr_top/final/final.v --netlist $(BUILD)/mbr_slice/final/final.v
+
+# SLVT share of each level's synthesized and final netlists
+SLVT_SHARE := python3 scripts/slvt_share.py
+
+slvt-share:
+	$(SLVT_SHARE) $(BUILD)/mbr_slice/synth/synth.v
+	$(SLVT_SHARE) $(BUILD)/mbr_top/synth/synth.v
+	$(SLVT_SHARE) $(BUILD)/mbr_slice/final/final.v
+	$(SLVT_SHARE) $(BUILD)/mbr_top/final/final.v
+
+# every chain of each final netlist flushed in shift mode
+SCAN_SHIFT := python3 scripts/scan_shift.py
+SLICE_CHAINS = $(foreach slice,$(SLICES),--chains $(slice)=$(BUILD)/mbr_slice/place/scan_chains.txt)
+
+scan-shift:
+	$(SCAN_SHIFT) --level mbr_slice --out $(CHECKS)/scan_shift/mbr_slice \
+	  --netlist $(BUILD)/mbr_slice/final/final.v --chains $(BUILD)/mbr_slice/place/scan_chains.txt
+	$(SCAN_SHIFT) --level mbr_top --out $(CHECKS)/scan_shift/mbr_top \
+	  --netlist $(BUILD)/mbr_top/final/final.v --netlist $(BUILD)/mbr_slice/final/final.v \
+	  --chains $(BUILD)/mbr_top/place/scan_chains.txt $(SLICE_CHAINS)
+
+# both levels timed flat, with the parasitics of their sign-off runs
+FLAT_TIMING := python3 scripts/flat_timing.py
+SIGNOFF_OUT := $(BUILD)/signoff
+FLAT_MODES = --sdc func=constraints/$(1)_func.sdc --sdc shift=constraints/$(1)_shift.sdc
+
+flat-timing:
+	$(FLAT_TIMING) --top mbr_top --out $(CHECKS)/flat_timing/mbr_top $(call FLAT_MODES,mbr_top) \
+	  --netlist $(SIGNOFF_OUT)/mbr_top/layout/final.v \
+	  --spef SS=$(SIGNOFF_OUT)/mbr_top/parasitics/SS.spef --spef FF=$(SIGNOFF_OUT)/mbr_top/parasitics/FF.spef \
+	  --block-netlist mbr_slice=$(SIGNOFF_OUT)/mbr_slice/layout/final.v \
+	  --block-spef SS=$(SIGNOFF_OUT)/mbr_slice/parasitics/SS.spef --block-spef FF=$(SIGNOFF_OUT)/mbr_slice/parasitics/FF.spef
+
+# a trial of the flat timing on the placed slice, with parasitics estimated from its placement
+$(CHECKS)/flat_trial/mbr_slice.spef: $(BUILD)/mbr_slice/place/place.def scripts/flat_timing_estimate.tcl
+	@mkdir -p $(@D)
+	FLAT_DEF=$< FLAT_SPEF=$@ FLAT_BLOCK_LEFS= FLAT_BLOCK_LIBS= \
+	  $(OPENROAD) -no_init -exit scripts/flat_timing_estimate.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+
+# the same for the placed top, with the placed slice in each of its copies
+$(CHECKS)/flat_trial/mbr_top.spef: $(BUILD)/mbr_top/place/place.def scripts/flat_timing_estimate.tcl
+	@mkdir -p $(@D)
+	FLAT_DEF=$< FLAT_SPEF=$@ FLAT_BLOCK_LEFS=$(SLICE_VIEWS)/mbr_slice.lef FLAT_BLOCK_LIBS=$(SLICE_VIEWS)/mbr_slice_SS.lib \
+	  $(OPENROAD) -no_init -exit scripts/flat_timing_estimate.tcl > $@.log 2>&1 || (tail -5 $@.log; exit 1)
+
+flat-timing-trial: $(CHECKS)/flat_trial/mbr_slice.spef
+	$(FLAT_TIMING) --estimated --top mbr_slice --out $(CHECKS)/flat_trial/mbr_slice $(call FLAT_MODES,mbr_slice) \
+	  --netlist $(BUILD)/mbr_slice/place/place.v --spef SS=$< --spef FF=$<
+
+flat-timing-trial-top: $(CHECKS)/flat_trial/mbr_top.spef $(CHECKS)/flat_trial/mbr_slice.spef
+	$(FLAT_TIMING) --estimated --top mbr_top --out $(CHECKS)/flat_trial/mbr_top $(call FLAT_MODES,mbr_top) \
+	  --netlist $(BUILD)/mbr_top/place/place.v --spef SS=$< --spef FF=$< \
+	  --block-netlist mbr_slice=$(BUILD)/mbr_slice/place/place.v \
+	  --block-spef SS=$(word 2,$^) --block-spef FF=$(word 2,$^)
+
+# each check must fail on its bad case, and for the reason the case was made for
+expect_fail = mkdir -p $(CHECKS)/cases; \
+  if $(1) > $(CHECKS)/cases/$(2).log 2>&1; then echo "$(2): passed, but should fail"; exit 1; fi; \
+  cat $(CHECKS)/cases/$(2).log; \
+  if grep -q "$(3)" $(CHECKS)/cases/$(2).log; then echo "$(2): failed as it should"; \
+  else echo "$(2): failed, but not on its fault"; exit 1; fi
+
+own-checks-cases: xcheck-case slvt-share-case scan-shift-case flat-timing-case
+
+xcheck-case:
+	@$(call expect_fail,$(XCHECK) --level mbr_slice --out $(CHECKS)/cases/xcheck \
+	  --replace rtl/mbr_slice_input.v=tests/cases/xcheck_mbr_slice_input.v,xcheck,XCHECK X enq_credit)
+
+slvt-share-case:
+	@$(call expect_fail,$(SLVT_SHARE) tests/cases/slvt_share_netlist.v,slvt_share,SLVT 3 of 5 cells)
+
+scan-shift-case:
+	@$(call expect_fail,$(SCAN_SHIFT) --level mbr_slice --out $(CHECKS)/cases/scan_shift \
+	  --netlist tests/cases/scan_shift_cut_link.v --chains tests/cases/scan_shift_cut_link_chains.txt,scan_shift,SCAN chain 1 expected length 3 inverted$(COMMA) found nothing)
+
+flat-timing-case:
+	@$(call expect_fail,$(FLAT_TIMING) --top flat_case --out $(CHECKS)/cases/flat_timing \
+	  --netlist tests/cases/flat_timing_foreign_cell.v --sdc func=tests/cases/flat_timing_foreign_cell.sdc \
+	  --spef SS=tests/cases/flat_timing_foreign_cell.spef --spef FF=tests/cases/flat_timing_foreign_cell.spef,flat_timing,sky130_fd_sc_hd__buf_1 not found)
