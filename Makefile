@@ -162,8 +162,18 @@ check-floorplan-case: $(BUILD)/mbr_slice/place/place.odb
 ci-flow:
 	$(MAKE) LEVEL=mbr_slice place checks check-floorplan eqcheck
 
-# continuous integration: the sign-off command's early groups, the slice's flow, and each level's constraints
+# sign-off of the slice: the timing groups alone between layouts, and the whole run
 SIGNOFF ?= signoff
+SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
+
+.PHONY: signoff signoff-timing
+signoff-timing: $(BUILD)/mbr_slice/final/final.gds
+	$(SIGNOFF) run signoff/mbr_slice.toml -j $(THREADS) --only $(SIGNOFF_TIMING) --out $(BUILD)/signoff/mbr_slice_timing
+
+signoff: $(BUILD)/mbr_slice/final/final.gds $(BUILD)/mbr_slice/synth/synth.v
+	$(SIGNOFF) run signoff/mbr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/mbr_slice_full
+
+# continuous integration: the sign-off command's early groups, the slice's flow, and each level's constraints
 CI_CHECKS ?= lock,design,bench
 
 .PHONY: ci ci-signoff ci-early

@@ -15,6 +15,7 @@ corner_libs = $(foreach vt,$(VT_LIST), \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(call vt_name,$(vt))_$(1)_nldm_220123.lib)
 
 LIBS_SS = $(call corner_libs,SS)
+LIBS_TT = $(call corner_libs,TT)
 LIBS_FF = $(call corner_libs,FF)
 
 TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -25,4 +26,4 @@ MACRO_NAMES = fakeregfile_128x64 fakeram_256x64
 MACRO_LIBS  = $(foreach m,$(MACRO_NAMES),$(LIB_DIR)/$(m).lib)
 MACRO_LEFS  = $(foreach m,$(MACRO_NAMES),$(LEF_DIR)/$(m).lef)
 
-export PLATFORM_DIR LIBS_SS LIBS_FF TECH_LEF CELL_LEFS MACRO_LIBS MACRO_LEFS
+export PLATFORM_DIR LIBS_SS LIBS_TT LIBS_FF TECH_LEF CELL_LEFS MACRO_LIBS MACRO_LEFS

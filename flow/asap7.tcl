@@ -3,7 +3,12 @@ set row_height 0.27
 set site_width 0.054
 set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
-set physical_cells {TAPCELL_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+set physical_cells {}
+foreach vt {R L SL} {
+    foreach cell {TAPCELL FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend physical_cells ${cell}_ASAP7_75t_$vt
+    }
+}
 
 # weak drives as the platform bars them; flops without a scan twin
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}

@@ -12,8 +12,20 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIBS_SS) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
-    read_liberty $lib
+
+# corners: a stage names its own before it opens, else the slow one alone;
+# the SRAMs have a typical view only, which stands at every corner
+if {![info exists corners]} { set corners ss }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach corner $corners {
+    set libs [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)]
+    foreach lib $libs {
+        if {[llength $corners] > 1} {
+            read_liberty -corner $corner $lib
+        } else {
+            read_liberty $lib
+        }
+    }
 }
 
 # design, from the netlist or the previous stage
@@ -24,7 +36,11 @@ if {[file extension $::env(STAGE_IN)] eq ".odb"} {
     link_design $level
 }
 
+# port budgets count from the mean clock arrival once a stage starts from a built tree
 read_sdc $::env(STAGE_SDC)
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $dont_use
 
@@ -35,7 +51,27 @@ if {[file exists $::env(PNR_HOOKS)]} {
 proc run_hook {step} {
     if {[info commands pnr_hook] ne ""} { pnr_hook $step }
 }
+proc tool_options {command} {
+    if {[info commands pnr_options] ne ""} { return [pnr_options $command] }
+    return {}
+}
 run_hook opened
+
+# extracted wires for the timer, through a SPEF file that stays with the stage
+proc extract_wires {name} {
+    global out
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out/$name.spef
+    read_spef $out/$name.spef
+}
+
+# markers in a report of the router's checker
+proc router_violations {file} {
+    set handle [open $file]
+    set count [regexp -all -line {^\s*violation type} [read $handle]]
+    close $handle
+    return $count
+}
 
 proc save_stage {name} {
     global out
@@ -82,10 +118,16 @@ proc report_cells {file} {
 }
 
 proc report_stage {name} {
-    global out
+    global out corners
     set handle [open $out/timing.rpt w]
     puts $handle "setup wns [worst_slack -max] tns [total_negative_slack -max]"
     puts $handle "hold wns [worst_slack -min] tns [total_negative_slack -min]"
+    if {[llength $corners] > 1} {
+        foreach corner $corners {
+            puts $handle "$corner setup wns [worst_slack -max -corner $corner] tns [total_negative_slack -max -corner $corner]"
+            puts $handle "$corner hold wns [worst_slack -min -corner $corner] tns [total_negative_slack -min -corner $corner]"
+        }
+    }
     close $handle
     report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/setup_paths.rpt
     report_checks -path_delay min -group_path_count 5 -digits 1 > $out/hold_paths.rpt

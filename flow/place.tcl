@@ -9,7 +9,12 @@ source $flow_dir/scan_stitch.tcl
 global_placement -timing_driven -routability_driven -density $place_density
 run_hook placed
 
-# repair, with a buffer tree on scan_en and the other pins held by case analysis
+# a buffer at every port that switches; the nets between ports and buffers are held,
+# since later repairs would else take some of these buffers out again
+buffer_ports
+set_dont_touch [get_nets -of_objects [concat [all_inputs -no_clocks] [all_outputs]]]
+
+# repair, with a buffer tree on scan_en and on pins held by case analysis
 estimate_parasitics -placement
 repair_design -case_ports
 repair_timing -setup

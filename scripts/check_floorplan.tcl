@@ -161,11 +161,12 @@ set flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} { incr flops }
 }
-# repair may put buffers and inverters between a flop and the next scan input;
+# repair may put buffers and inverters between a flop and the next scan input, a whole
+# buffer tree where the flop has many loads;
 # gives the next flop, or the net that reaches a scan output
 proc next_on_chain {net} {
     set front [list $net]
-    for {set depth 0} {$depth < 5 && [llength $front]} {incr depth} {
+    for {set depth 0} {$depth < 16 && [llength $front]} {incr depth} {
         set later {}
         foreach net $front {
             foreach iterm [$net getITerms] {

@@ -1,7 +1,7 @@
-# outline from the first synthesis: 4,481 um2 of cells once the flops carry scan,
-# 1,101 um2 of SRAMs and about 30 um2 of taps fill 52% of a 3:2 core
-set core_rows 314
-set core_sites 2356
+# outline from the synthesis with a window of 16: 2,940 um2 of cells once the flops
+# carry scan, 1,124 um2 of SRAMs and about 28 um2 of taps fill 52% of a 3:2 core
+set core_rows 268
+set core_sites 2014
 set core_margin 1.08
 set utilization_target 52.0
 set aspect_target 1.5
@@ -24,9 +24,23 @@ set macro_columns {
     east {u_qdat u_qlnk}
 }
 set macro_halo 2.0
-set macro_gap 1.08
+# an SRAM and its gap make 16 steps of 2.16 um, so that the column fits in 268 rows
+set macro_gap 0.96
 
 set place_density 0.60
 
 # two chains of clk, on scan_in and scan_out bits 0 and 1
 set scan_chains {clk {0 1}}
+
+# clock tree of BUFx12 class, within the skew that the port budgets allow
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_pins {rclk wclk}
+
+# repair aims, in ps; the top reads hold inside the slice a few ps worse than alone
+set hold_margin 10
+set setup_margin 5
+
+# detailed routing starts only from a global route without overflow and this much setup slack
+set route_entry_slack -20
