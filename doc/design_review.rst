@@ -182,3 +182,25 @@ floorplan is changed.
        lane and takes it in the next cycle in which its request can proceed,
        so the lane alternates between releases and new traffic.
      - ``test=starve``, message model
+   * - M-1
+     - Message model counterexample. Port 1 accepts A0 (slice 1) and then A1
+       (slice 0) of one instance, and port 0 accepts A2 (slice 0). A0 parks,
+       A2 follows the parked head of port 1 and is admitted ahead of A1.
+     - serious
+     - A head follows the other port's head only when that head is the only
+       older request of its instance in the other buffer.
+     - message model
+   * - M-2
+     - Message model counterexample. A new request that tests its park queue
+       after the cycle's releases is admitted ahead of the request released
+       on lane 1.
+     - serious
+     - The park test uses the queue's count at the start of the cycle.
+     - message model
+   * - M-3
+     - Pipeline model counterexample with a one-bit generation per entry: the
+       history of DR2-1, in which a stale link passes the check and a request
+       issues twice.
+     - serious
+     - Successor-valid flops, as for DR2-1.
+     - pipeline model, and its generation variant, which must fail

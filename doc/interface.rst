@@ -92,9 +92,14 @@ different cycles, the earlier one is older, whatever its port.
 
 ``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
 ``i``. The L2 must stop within 8 cycles of the edge at which it samples the
-bit high; up to 16 requests of that instance may still arrive. The bit rises
-when the park queue of instance ``i`` has 20 free entries or fewer, and falls
-when it has 32 or more.
+bit high; up to 16 requests of that instance may still arrive. The bit is a
+register loaded from the count of the park queue of instance ``i``. It rises at
+the edge after the one at which the queue has 20 free entries or fewer, and
+falls at the edge after the one at which it has 32 or more. Because of that
+edge, up to two requests of the instance can find the queue full at an L2
+reaction of 8 cycles. They wait at the head of their ingress buffer until a
+release frees an entry, and ready falls on their port meanwhile. An L2 that
+stops within 7 cycles never fills the queue.
 
 Issue ports
 -----------
@@ -107,7 +112,7 @@ by holding ``issP_credit`` high for one cycle for each entry it frees,
 including its full queue depth after reset. Credits are ignored while the core
 is in reset. The controller must share ``rst_n`` and may return its first
 credit no earlier than the 8th rising edge of ``clk`` after ``rst_n`` rises;
-the regulator takes credits from the 5th edge on. A counter saturates at 63.
+the regulator takes credits from the 4th edge on. A counter saturates at 63.
 
 Ordering
 --------
@@ -130,7 +135,7 @@ Port                 Dir   Width  Function
 ``rst_n``            in    1      synchronous reset, active low, registered at the top
 ``enq_valid``        in    1      request from the crossbar
 ``enq_data``         in    64     command word
-``enq_credit``       out   1      one cycle high for each input buffer entry freed
+``enq_credit``       out   1      one cycle high for each request that leaves the input register
 ``iss_valid``        out   1      issued request
 ``iss_data``         out   64     command word of the issued request
 ``iss_credit``       in    2      one cycle high on bit ``p`` for each egress FIFO entry of port ``p`` freed
@@ -144,11 +149,13 @@ Port                 Dir   Width  Function
 ``scan_out``         out   2      scan chain outputs
 ==================== ===== ====== ======================================================
 
-The top holds 8 credits for each slice's input buffer and the slice holds 4
-credits for each of its two egress FIFOs at the top; both counters reset to
-their full depth, since both ends are reset by ``rst_n``. The top never sends
-a slice more requests than its queue store holds (128) or more than 64 for one
-issue port.
+The slice's input is a single register, and a request leaves it at the next
+edge, so ``enq_credit`` is high one edge after each ``enq_valid``. The top
+holds 8 credits for each slice, of which at most three are in use at a time,
+and the slice holds 4 credits for each of its two egress FIFOs at the top.
+Both counters reset to their full count, since both ends are reset by
+``rst_n``. The top never sends a slice more requests than its queue store
+holds (128) or more than 64 for one issue port.
 
 APB registers
 -------------
@@ -184,12 +191,28 @@ Address         Name                     Type Reset   Contents
 Bucket ``b`` is ``4 * instance + class`` (0 to 31). The level of every bucket
 resets to its burst limit (64 sectors).
 
-An APB access takes at least four ``apb_clk`` cycles, since the register file
-lives in the core domain and is reached through a request/acknowledge
-handshake. ``apb_pready`` stays low until the core has answered. While the
-core domain is in reset, an access completes with ``apb_pslverr`` high and
-read data 0, and changes nothing. While the APB domain is in reset,
-``apb_pready`` is low and no access is taken.
+The register file lives in the core domain and is reached through a
+request/acknowledge handshake, and ``apb_pready`` stays low until the core has
+answered.
+
+=========================================== ====================
+Access                                      ``apb_clk`` cycles
+=========================================== ====================
+normal access                               5
+access ended with an error                  2
+first access after an APB reset             7
+=========================================== ====================
+
+While the core domain is in reset, or when ``core_ready`` falls during an
+access, the access completes with ``apb_pslverr`` high and read data 0, and
+changes nothing. While the APB domain is in reset, ``apb_pready`` is low and no
+access is taken. The bridge starts a transfer from a setup phase, and also
+from an access phase that it finds while it is idle, so an access whose setup
+phase fell inside the APB reset synchronizer is still answered.
+
+A write that clears an ``RC`` counter in the cycle of an event leaves that
+event counted. Of two parity errors in one cycle, the one on port 0 counts as
+the first.
 
 Resets
 ------
@@ -204,9 +227,11 @@ A reset of the core domain alone clears every request held in the regulator,
 the token levels (to their burst limits), all counters and the core-side
 configuration registers to their reset values; the APB domain keeps running,
 and its accesses complete with an error until the core is ready again. A
-reset of the APB domain alone ends any access in progress without a response;
-a write whose request had reached the core may or may not take effect. The
-core domain and the traffic through it are not disturbed.
+reset of the APB domain alone leaves any access in progress without a
+response while it lasts; if the requester still holds the access phase after
+the reset, the access is answered as a new one. A write whose request had
+reached the core may or may not take effect. The core domain and the traffic
+through it are not disturbed.
 
 Where requests meet
 -------------------
@@ -214,10 +239,20 @@ Where requests meet
 =================================================== ======================================================================
 Case                                                Outcome
 =================================================== ======================================================================
-both request ports on one bucket in one cycle       both are charged; port 0 is judged first, port 1 on what is left
-two releases and new requests on one bucket         releases are judged first, lane 0 before lane 1, then port 0, port 1
-port 0 parks or waits, port 1 of the same instance  port 1 parks or waits too
+both request heads on one bucket in one cycle       both are charged; the older head (port 0 if both were accepted at one
+                                                    edge) is judged first, the other on what is left
+two releases and new requests on one bucket         releases are judged first, lane 0 before lane 1, then the older head
+                                                    and the other head
+the older head parks or waits, the younger head     the younger head parks or waits too
+of the same instance
 port 1 waits, later port 0 of the same instance     the port 0 request waits behind the older one
+a head, and an older request of its instance        the head waits until that request is at the head of its buffer
+behind the other port's head
+new request of an instance whose park queue is      the request parks
+emptied by a release in the same cycle
+a request that fits a slice limit alone but not     the request waits at the head of its ingress buffer and does not park
+together with a release or another instance's
+request in the same cycle
 a release and new traffic on one lane               the release takes the lane; a displaced request gets the lane
                                                     in the next cycle in which it can proceed, and the two alternate
 two lanes to one slice                              both are written into that slice's crossbar FIFO, lane 0 first

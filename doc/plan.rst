@@ -18,7 +18,10 @@ at 0.9 GHz.
 
 The ports, the request and issue words, the registers and the outcome wherever
 requests meet on one resource are given in *Interface of the memory bandwidth
-regulator*. This document gives the structure and the rules behind them.
+regulator*. This document gives the structure and the rules behind them. The
+placement of both levels is given in *Floorplan of the memory bandwidth
+regulator*, and what the chip must provide around the block in *Integration
+notes for the memory bandwidth regulator*.
 
 The design has two levels. The top level ``mbr_top`` contains four copies of
 the hardened slice ``mbr_slice`` (``u_slice0`` to ``u_slice3``) and the logic
@@ -38,8 +41,10 @@ Level              Unit                   Contents
 ``mbr_top``        re-weighting           epoch counter, conflict sums, weight rule
 ``mbr_top``        APB bridge, registers  handshake between ``apb_clk`` and ``clk``, register file
 ``mbr_top``        reset control          reset synchronizers, registered core reset, core ready
-``mbr_slice``      enqueue pipeline       input buffer, queue state, entry allocation
+``mbr_slice``      enqueue pipeline       input register, queue state, entry allocation
+                                          (``u_input``, ``u_enqueue``)
 ``mbr_slice``      window and selector    queue heads in flops, open-row table, batch selector
+                                          (``u_window``, ``u_rows``, ``u_selector``)
 ``mbr_slice``      queue store            ``u_bst0``, ``u_bst1``, ``u_qdat``, ``u_qlnk``
                                           (``mbr_rf_128x64``)
 ================== ====================== =========================================================
@@ -47,7 +52,11 @@ Level              Unit                   Contents
 The ingress buffers, the checks, the buckets, the park queues, the throttle,
 the lanes and the occupancy counters form one module, ``mbr_admission``
 (instance ``u_admission``), whose ports are fixed so that it and the rest of
-the top can be built apart.
+the top can be built apart. Its units are ``u_ingress0``, ``u_ingress1``,
+``u_age``, ``u_buckets``, ``u_occupancy``, ``u_park``, ``u_release`` and
+``u_lanes``. The SRAM macros sit one level below their wrappers, at
+``<wrapper>.u_macro`` (for example ``u_admission.u_park.u_park0.u_macro`` and
+``u_slice0.u_qdat.u_macro``).
 
 Clocks and modes
 ----------------
@@ -99,14 +108,15 @@ synchronizer flops are the only exception.
 A register (``core_ready``, read as ``STATUS.ready``) samples the
 synchronizer output and ``rst_core_n``. It falls at the first ``clk`` edge after
 ``rst_n`` falls, one edge before the core registers are reset, and rises at the
-first edge at which they are out of reset. No initialization follows the reset.
-Every SRAM word that the design reads is qualified by a flop (a non-empty bit,
-a successor-valid bit, a slot valid bit or a park queue count), so no SRAM is
+first edge at which they run. No initialization follows the reset. Every SRAM
+word that the design reads is qualified by a flop (a non-empty bit, a
+successor-valid bit, a slot valid bit or a park queue count), so no SRAM is
 cleared.
 
 Edges are counted from the rise of ``rst_n``, edge 1 being the first rising
-edge of ``clk`` after it. If ``rst_n`` rises too close to edge 1 for the first
-synchronizer stage, every event below happens one edge later.
+edge of ``clk`` after it. The table gives the edges as measured in simulation.
+If ``rst_n`` rises too close to edge 1 for the first synchronizer stage, every
+event happens one edge later.
 
 =================== ========================================================
 Edge                Event
@@ -114,16 +124,15 @@ Edge                Event
 2                   synchronizer output high
 3                   ``rst_core_n`` high
 4                   first edge at which the core registers and the slices
-                    run, ``core_ready`` rises, credits are counted from here
-6                   ``req0_ready`` and ``req1_ready`` first sampled high,
-                    since the ready registers load from ``core_ready``
+                    run, ``core_ready`` rises, the issue credit counters
+                    count a sampled credit
+5                   ``req0_ready`` and ``req1_ready`` first sampled high
 8                   earliest edge at which the controller may return a credit
 =================== ========================================================
 
-The issue credit counters therefore count every credit from the 5th edge,
-whatever the synchronizer does. The controller's first credit at the 8th edge
-or later leaves three edges of margin for the controller's own reset
-synchronizer on the same ``rst_n``.
+The controller's first credit at the 8th edge or later leaves four edges of
+margin (three when the synchronizer takes an extra edge) for the controller's
+own reset synchronizer on the same ``rst_n``.
 
 Ports in reset
 ~~~~~~~~~~~~~~
@@ -141,13 +150,18 @@ No port accepts a transfer while the logic behind it is in reset.
 * The slices' ports and the top's registers on the other side of them are
   reset at the same edge.
 * While the core is not ready, the APB bridge ends every access with
-  ``apb_pslverr`` high and read data 0 and raises no request to the core.
+  ``apb_pslverr`` high and read data 0 and raises no request to the core. An
+  access whose request is up when ``core_ready`` falls ends the same way.
 * While the APB domain is in reset, ``apb_pready`` is low. The APB registers
   are reset at the first ``apb_clk`` edge after ``apb_rst_n`` falls, and an
   access whose response was already registered can still complete at that
-  edge. The bridge takes an access only from a setup phase (``apb_psel``
-  high, ``apb_penable`` low) sampled out of reset, so an access that was in
-  progress when the APB reset came gets no response.
+  edge.
+* The bridge starts a transfer from a setup phase (``apb_psel`` high,
+  ``apb_penable`` low), and also from an access phase that it finds while it
+  is idle. An access whose setup phase fell inside the APB reset synchronizer
+  is therefore still answered. An access that was in progress when
+  ``apb_rst_n`` fell gets no response during the reset, and is answered as a
+  new access if the requester still holds its access phase afterwards.
 * After an APB reset the bridge inserts wait states in an access until its
   synchronizer of ``core_ready`` has taken two samples, so that the first
   access after an APB reset is answered from the core's actual state.
@@ -161,10 +175,10 @@ the token levels to the reset cap, and returns every counter and every
 core-side register to its reset value. The issue credit counters are zero
 until the controller returns its credits. The APB domain keeps running.
 
-A reset of the APB domain alone ends the access in progress without a
-response. A write whose request had reached the core may or may not take
-effect. Nothing in the core domain is disturbed, and the core's side of the
-handshake returns to idle once it sees the request fall.
+A reset of the APB domain alone leaves the access in progress without a
+response while it lasts. A write whose request had reached the core may or may
+not take effect. Nothing in the core domain is disturbed, and the core's side
+of the handshake returns to idle once it sees the request fall.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -186,17 +200,17 @@ The core reset must clear the following.
 * The credit loops between the top and the slices. Both ends are reset by the
   same ``rst_core_n`` at the same edge, to full counts on the sender's side and
   empty buffers on the receiver's, so no credit is in flight afterwards.
-* The APB handshake. The bridge must see ``core_ready`` low and drop its
-  request before the core's request synchronizer leaves reset, or the core
-  would take a stale request as a new access after the reset. ``core_ready``
-  falls within one ``clk`` period of the assertion. The bridge then needs at
-  most four ``apb_clk`` periods (up to one to the next edge, two for its
-  synchronizer with one more for a metastable first stage) to drop the
-  request. The core's request synchronizer first samples at edge 4, at least
-  three ``clk`` periods after ``rst_n`` rises. With ``T_apb`` and ``T_clk``
-  the periods, the reset must therefore last longer than
-  ``4 T_apb + T_clk - 3 T_clk = 40 ns - 2 T_clk``. 40 ns is enough at every
-  ``clk`` period, with 2.2 ns to spare at 1.111 ns.
+* The APB handshake. The core side's request-seen flag resets high, so a
+  request left up across the core reset is never taken as a new access. The
+  bridge must therefore see ``core_ready`` low and end the access with an
+  error, or the access would wait for an acknowledge that never comes.
+  ``core_ready`` falls within one ``clk`` period of the assertion and rises
+  at edge 4, at least three ``clk`` periods after ``rst_n`` rises. The bridge
+  needs at most four ``apb_clk`` periods to act on it (up to one to the next
+  edge, one more for a metastable first stage and two through its
+  synchronizer). With ``T_apb`` and ``T_clk`` the periods, the reset must
+  therefore last longer than ``4 T_apb + T_clk - 3 T_clk = 40 ns - 2 T_clk``.
+  40 ns is enough at every ``clk`` period, with 2.2 ns to spare at 1.111 ns.
 
 The 8-edge rule applies when the ``clk`` period is above 5 ns, where 40 ns is
 fewer than 8 edges. It gives four times the two edges that the registered
@@ -234,15 +248,16 @@ Item             Function                        Range
 slice            ``a[7:6] ^ a[4:3]``             0 to 3
 local bank       ``{a[5:3], a[9:8]}``            0 to 31 in each slice
 issue port       ``a[5]``                        0 or 1
-queue            ``{instance, local bank}``      0 to 255 in each slice
+queue ``q``      ``{a[38:36], a[5:3], a[9:8]}``  0 to 255 in each slice
 ================ =============================== ==================================
 
-The XOR spreads a stream that walks the pseudo-channels at a fixed bank, and a
-stream that walks the banks in one pseudo-channel, over all four slices. Each
-slice owns four banks of each of the eight pseudo-channels, 32 of the
-partition's 128 banks. Bank bits 1:0 of a request are the slice number XOR
-``a[4:3]``, so a slice can rebuild the whole bank number from its local bank.
-Local banks 0 to 15 belong to issue port 0 and 16 to 31 to port 1.
+The queue number is the instance (bits 38:36 of the command word) followed by
+the local bank. The XOR spreads a stream that walks the pseudo-channels at a
+fixed bank, and a stream that walks the banks in one pseudo-channel, over all
+four slices. Each slice owns four banks of each of the eight pseudo-channels,
+32 of the partition's 128 banks. Bank bits 1:0 of a request are the slice
+number XOR ``a[4:3]``, so a slice can rebuild the whole bank number from its
+local bank. Local banks 0 to 15 belong to issue port 0 and 16 to 31 to port 1.
 
 Token arithmetic
 ----------------
@@ -275,6 +290,13 @@ test uses ``e`` rather than the level itself because a write to
 ``BUCKET_BURST`` can leave the level above the new cap for one cycle. Since
 ``e`` is at most ``min(level + rate, cap)``, the level cannot go below
 zero.
+
+The charges are applied from the admission register, one edge after the
+decision. Each bucket stores its level before those charges, and the level
+that the test and ``BUCKET_LEVEL`` see is the stored value less the charges
+still in the admission register, which is the level of the formula above. A
+flop per bucket records whether the stored value holds at least 16 sectors,
+which keeps the wide compare off the token test.
 
 While regulation is off (``CTRL[0]`` = 0, the reset value) every token test
 passes, nothing is charged and every level is loaded with its cap at each
@@ -309,14 +331,15 @@ Admission, parking and holding
 Lanes and candidates
 ~~~~~~~~~~~~~~~~~~~~
 
-The admission register (edge 1) has two lanes. Lane ``k`` carries either a new
-request from port ``k`` or a request released from a park queue. In each cycle
-the candidates are judged in this order:
+The admission register (edge 1) has two lanes, each carrying a new request or
+a request released from a park queue. In each cycle the candidates are judged
+in this order:
 
-1. the release on lane 0,
-2. the release on lane 1,
-3. the head of the port 0 ingress buffer,
-4. the head of the port 1 ingress buffer.
+1. the release offered for lane 0,
+2. the release offered for lane 1,
+3. the older ingress head (the port 0 head when both were accepted at one
+   edge),
+4. the other ingress head.
 
 Every test of a candidate on a bucket, an occupancy counter or a crossbar FIFO
 counts what the earlier candidates of the same cycle take. Releases come first
@@ -326,25 +349,37 @@ instance, take slice room ahead of new traffic of other instances.
 A new request and a release of one instance do not meet in a cycle, because a
 new request of an instance with a non-empty park queue parks.
 
+Lanes are filled in judging order. With two releases, both lanes carry
+releases. With one, lane 0 carries it and lane 1 the first new request that
+fits beside it. Without releases, the older new request takes lane 0 and the
+other lane 1. A port that is owed a lane (see Lane ownership) puts its new
+requests ahead of the releases, and a release may then take the lane that is
+left.
+
 Outcome of a new request
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The head of an ingress buffer is a candidate in a cycle unless the age rule
-below makes it wait. A candidate then has one outcome.
+The head of an ingress buffer is a candidate in a cycle unless the ordering
+rules below make it wait. A candidate then has one outcome.
 
 ================ ============================================================
 Outcome          Condition
 ================ ============================================================
-parks            its instance's park queue is not empty, or an earlier
-                 candidate of its instance parks in this cycle
+parks            its instance's park queue was not empty at the start of
+                 the cycle, or an earlier candidate of its instance parks in
+                 this cycle
 parks            regulation is on and its token test fails
 parks            its (instance, slice) occupancy has reached ``SHARE[i]``, its
                  (slice, issue port) occupancy has reached 64, or its slice
-                 total has reached 128
+                 total has reached 128, counting only the earlier candidates
+                 of its own instance
 held             it would park, and its park queue holds 64 entries, or it
                  would enter the park write buffer and the buffer is full
-held             it would be admitted, and a release holds its lane or its
+held             it would be admitted, and no lane is left for it or its
                  crossbar FIFO has no room
+held             it would be admitted alone, but a slice limit is exceeded
+                 together with a release or a request of another instance in
+                 the same cycle
 held             an earlier candidate of its instance is held in this cycle
 admitted         none of the above
 ================ ============================================================
@@ -353,7 +388,12 @@ The rows that hold a request take precedence over those that park it. A held
 request stays at the head of its buffer and is judged again in the next
 cycle. ``req*_ready`` falls when both entries of the buffer are full. A request
 that parks needs no lane. An admitted request is charged and enters the
-admission register on its port's lane at the end of the cycle.
+admission register at the end of the cycle.
+
+The park test uses the queue's count at the start of the cycle, so a queue
+emptied by a release in the same cycle still takes a new request of its
+instance. A test that also counted that release would let the new request
+pass the request released on lane 1 (see Models).
 
 Ordering rules
 ~~~~~~~~~~~~~~
@@ -364,12 +404,12 @@ that order.
 
 * Of two requests accepted at one edge, the port 0 request is the older.
   Otherwise the request accepted earlier is the older, whatever its port. Each
-  ingress buffer head carries its age relative to the other port's head.
-* A head that is younger than the other port's head of the same instance is a
-  candidate only when that other head is on port 0 and is a candidate in the
-  same cycle. A younger port 0 head behind an older port 1 head of the same
-  instance therefore waits a cycle, and the judging order above is always the
-  age order within an instance.
+  ingress buffer entry carries its age relative to the other port's entries.
+* The younger head waits while the other buffer holds an older request of
+  its instance behind that buffer's head. It can therefore follow the older
+  head of its instance in the same cycle (park with it, or be admitted behind
+  it) only when that head is the only older request of its instance in the
+  other buffer.
 * A candidate parks or is held with an earlier candidate of its instance
   (first and last rows of the table above).
 * A new request cannot pass a parked request of its instance, since it parks
@@ -384,12 +424,11 @@ Lane ownership
 ~~~~~~~~~~~~~~
 
 A release takes precedence over a new request for a lane, so that parked
-instances are not starved by new traffic. When a release takes lane ``k`` from
-a port ``k`` candidate that would otherwise have been admitted, port ``k`` is
-owed lane ``k``. In the next cycle in which its candidate could be admitted,
-the port takes the lane, no release is offered on it, and the debt is cleared.
-Under continuous releases and new traffic a lane thus alternates between the
-two, and neither side starves.
+instances are not starved by new traffic. When a ready new request loses its
+lane to a release, its port is marked owed. In the next cycle in which the
+owed port's request can be admitted, it goes ahead of the releases, and the
+mark is cleared. Under continuous releases and new traffic a lane thus
+alternates between the two, and neither side starves.
 
 Park queues
 -----------
@@ -397,11 +436,12 @@ Park queues
 Structure
 ~~~~~~~~~
 
-Each instance has one FIFO of 64 entries. Entry positions count modulo 64, and
-the entry at position ``n`` of instance ``i`` has its word in ``u_park<n[0]>``
-at address ``{i, n[5:1]}``, so the two macros hold 8 x 32 words each. The
-capacity of 64 counts every entry wherever it is held, and an entry keeps its
-SRAM word reserved while it is in flops.
+Each instance has one FIFO of 64 entries. Entry positions count modulo 64. The
+entry at position ``n`` of instance ``i`` sits in head slot ``n[0]`` while it
+is one of the two oldest, else in the write buffer or at word ``{i, n[5:1]}``
+of ``u_park<n[0]>``, so the two macros hold 8 x 32 words each. The capacity of
+64 counts every entry wherever it is held, and an entry keeps its SRAM word
+reserved while it is in flops.
 
 ========================= ====================================================
 Storage                   Use
@@ -413,9 +453,9 @@ write buffer              four entries in flops for all instances, ahead of
 ``u_park0``, ``u_park1``  even and odd positions, one 64-bit command word each
 ========================= ====================================================
 
-A parked request goes into a free head when every older entry of its queue is
-in a head. Otherwise it enters the write buffer. Up to two requests can
-park in one cycle.
+A parked request goes straight into a head slot when no entry of its queue
+waits beyond the heads. Otherwise it enters the write buffer. Up to two
+requests can park in one cycle.
 
 SRAM port schedule
 ~~~~~~~~~~~~~~~~~~
@@ -425,60 +465,63 @@ Each park macro has one port and does one access per cycle.
 ========= ============================================================
 Priority  Access
 ========= ============================================================
-1         read of the next entry of a queue whose head was released
-2         write of the oldest write buffer entry that belongs to this
-          macro
+1         refill read of the next entry of a queue with a free head
+          slot, one per macro, instances in round-robin order
+2         write of a write buffer entry that belongs to this macro
 ========= ============================================================
 
-When a head is released and its queue holds a third entry, that entry is
-taken from the write buffer if it is still there, at the release edge.
-Otherwise it is read from its macro and lands in the head at the edge after
-the read. When two refills ask for one macro, the older release is served
-first and the other waits a cycle.
+The refill choice is registered. The entry is then copied from the write
+buffer if it is still there, and lands in its head slot two edges after the
+choice. Otherwise it is read from its macro and lands three edges after the
+choice. A buffer entry stays valid until it is written or copied.
 
 Release
 ~~~~~~~
 
-Up to two requests are released per cycle, one on each lane that is not owed
-to its port. A head may be released when its token test passes, its slice
-occupancy tests pass and its crossbar FIFO has room. A round-robin pointer over
-the instances picks the head for lane 0. Lane 1 goes to the next instance in
-round-robin order that has a releasable head, or else to the second head of the
-lane 0 instance, which may follow only if the first is released. The pointer
-then moves past the last instance served.
+Up to two requests are released per cycle. A head may be released when its
+token test passes, its slice occupancy tests pass and its crossbar FIFO has
+room. A round-robin pointer over the instances picks the first two instances
+with such a head, the first for lane 0. When no second instance fits, lane 1
+takes the second head of the lane 0 instance, which follows only if the first
+is released. Two releases to one slice need room for both. The pointer then
+moves past the last instance served.
 
 Deep-parking limit
 ~~~~~~~~~~~~~~~~~~
 
 A request that reaches the SRAMs costs one write and one read, and the two
 macros give two accesses per cycle. Parking into the SRAMs and release from
-them together therefore run at one request per cycle at most, and a refill
-from a macro leaves its head empty for one cycle. This is a limit of the
-design. New requests that park faster than that fill the write buffer and are
-then held in the ingress buffers.
+them together therefore run at one request per cycle at most, and one
+instance drains its deep entries at about two per four cycles, set by the
+three-edge refill. This is a limit of the design. New requests that park
+faster than that fill the write buffer and are then held in the ingress
+buffers.
 
 Throttle
 --------
 
 ``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
-``i``. It is a register and rises at the edge at which the free entries of
-park queue ``i`` become 20 or fewer, counted after the entries parked at that
-edge. The L2 samples it at the following edge.
+``i``. It is a register loaded from the registered count of park queue ``i``.
+It rises at the edge after the one at which the count reaches 44 (20 free
+entries), and falls at the edge after the count drops to 32 (32 free). The L2
+samples it at the following edge. The hysteresis of 12 entries keeps the bit
+from changing at every release.
 
 ============================================================ ==========
-Requests that may still park after the bit rises             Count
+Requests that may still park once the count reaches 44        Count
 ============================================================ ==========
 held in the two ingress buffers, two per port                 4
+accepted at the next edge, before the bit is up               2
 accepted at or after the edge at which the L2 samples the     16
 bit, 8 cycles on two ports
-total, and free entries when the bit rises                    20
+total, against 20 free entries                                22
 ============================================================ ==========
 
-The bit falls at the edge at which the free entries become 32 or more. The
-hysteresis of 12 entries keeps the bit from changing at every release. For an
-L2 that keeps to its reaction time the park queue does not fill, an over-rate
-instance stalls only itself, and ``req*_ready`` falls only for a requester
-that ignores the throttle.
+With the L2's reaction of 8 cycles, up to two requests of the instance can
+therefore meet a full queue and are held at the head of their ingress buffer
+until a release frees an entry. With an L2 that stops within 7 cycles the
+queue never fills, an over-rate instance stalls only itself, and
+``req*_ready`` falls only for a requester that ignores the throttle.
 
 Shares and limits
 -----------------
@@ -495,43 +538,48 @@ per (slice, issue port)     64                         8
 per slice                   128                        4
 =========================== ========================== ====================
 
-A counter is incremented at the edge at which a request enters the admission
-register and decremented when the request leaves the egress output register.
-A slice frees an entry at its issue, earlier than the top's decrement, so the
-top's count is not below the slice's. The reset value of
-``SHARE`` (16) gives each instance an eighth of every slice. Shares may add up
-to more than 128, and then the slice total bounds them. An instance whose share
-is 0 parks all its requests, and they are released only after the share is
-raised.
+A counter is incremented from the admission register, one edge after the
+decision, and every test adds the entries still in that register. It is
+decremented when the request leaves the egress output register. A slice frees
+an entry soon after its issue, earlier than the top's decrement, so the top's
+count is not below the slice's. The reset value of ``SHARE`` (16) gives each
+instance an eighth of every slice. Shares may add up to more than 128, and
+then the slice total bounds them. An instance whose share is 0 parks all its
+requests, and they are released only after the share is raised.
 
 Crossbar and credit loops
 -------------------------
 
 Each slice has a FIFO of four entries at the top that takes up to two writes
 and gives one read per cycle, and a credit counter for the slice's input
-buffer of 8 entries. The counter resets to 8, falls by one for each request
-sent and rises by one for each cycle with ``enq_credit`` high. The FIFO output
+register. The counter resets to 8, falls by one for each request sent and
+rises by one for each cycle with ``enq_credit`` high. The FIFO output
 register drives ``enq_valid`` and ``enq_data`` and is loaded only while the
-counter is above zero. When the FIFO is empty an admitted request goes straight
-into the output register at edge 2.
+counter is above zero. When the FIFO is empty the first lane bound for the
+slice goes straight into the output register at edge 2.
 
-The admission keeps a count of entries in each crossbar FIFO, including
-writes in flight, and does not overfill one. The credit round trip is about four
-cycles, so 8 credits let a slice take a request in every cycle.
+The slice's input is a single register. Its enqueue pipeline never stalls, so
+every request moves on at the next edge, and the slice raises ``enq_credit``
+one edge after that. A credit leaves with its request at edge 2 and is back in
+the counter at edge 5, so at most three are out at a time and the 8 credits
+are never all used. The admission keeps a count of entries in each crossbar
+FIFO, the admission register included, and does not overfill one.
 
 Egress and issue credits
 ------------------------
 
 Each slice registers its issued request on ``iss_valid`` and ``iss_data`` at
 the edge of its selection. The top writes it into the egress FIFO of that slice
-and its issue port (four entries) at the next edge. Each issue port has a
-round-robin arbiter over its four FIFOs and a registered output. The slice
-holds 4 credits for each of its two egress FIFOs, and the top pulses
-``iss_credit[p]`` of that slice when an entry of the FIFO is freed.
+and its issue port (four entries, chosen by ``a[5]``) at the next edge. Each
+issue port has a round-robin arbiter over its four FIFOs, starting after the
+slice served last (slice 0 first after reset), and a registered output. The
+slice holds a 3-bit credit counter for each of its two egress FIFOs, reset to
+4, and the top pulses ``iss_credit[p]`` of that slice from a register for each
+entry of the FIFO freed.
 
 Each issue port has a credit counter for the controller's queue. It resets to
 0, rises by one for each edge at which ``issP_credit`` is sampled high while
-the core is out of reset, falls by one for each issue, saturates at 63 and is read as
+the core runs, falls by one for each issue, saturates at 63 and is read as
 ``ISSUE_CREDITS``. A credit and an issue at one edge leave it unchanged. A
 request is moved into the output register only while the counter is above
 zero. The controller's queue must therefore be at most 63 deep for each port.
@@ -544,13 +592,15 @@ Queues and entries
 
 A slice holds 256 queues, one for each instance and local bank, and 128
 entries common to all of them. An entry is allocated from a free bitmap in
-flops at enqueue and freed when its request issues. Each queue is a linked list
-of entries.
+flops at enqueue (``u_allocate``, the lowest free entry) and freed the cycle
+after its issue, once its link has been read. Each queue is a linked list of
+entries. The slice keeps no occupancy of its own, so it stores no sequence
+numbers, and the top's counters bound every queue.
 
 ================================ ===================================================
 Flops                            Contents
 ================================ ===================================================
-input buffer                     8 requests behind the ``enq_*`` pins
+input register                   one request behind the ``enq_*`` pins
 non-empty vector                 256 bits, one per queue
 free bitmap                      128 bits, one per entry
 successor-valid                  128 bits, one per entry
@@ -567,28 +617,40 @@ SRAM contents and ports
 Each of the four macros has one read port and one write port on ``clk``, with
 a 64-bit write mask. Read data appears after the edge that samples the read
 address. A read and a write of one word at one edge return the old data, so
-every such case below has a bypass.
+every such case below has a bypass. ``u_bst0`` and ``u_bst1`` hold two queues
+in each word at address ``q[7:1]``, and a write touches only its own queue's
+half through the mask. ``u_qdat`` and ``u_qlnk`` are addressed by entry. Bits
+not named in the table are written as zero.
 
-=========== ========================= ========================= ================================
-SRAM        Read port                 Write port                Contents
-=========== ========================= ========================= ================================
-``u_bst0``  enqueue state read        state write-back          tail, sequence number of the
-                                                                tail and last row queued, per
-                                                                queue
-``u_bst1``  window load of a          enqueue (head of a queue  head of a queue that has no
-            waiting queue             without a slot), else a   slot, per queue
-                                      yielding slot
-``u_qdat``  slot refill, else window  enqueue                   command word and its sequence
-            load of a waiting queue                             number, per entry
-``u_qlnk``  issue (link of the        enqueue (link of the old  next entry and same-row bit,
-            issued head)              tail)                     per entry
-=========== ========================= ========================= ================================
+=========== ======================================== ==========================================
+SRAM        Word                                     Bits
+=========== ======================================== ==========================================
+``u_bst0``  queue state, ``q[0]`` = 0 in 21:0,       tail entry in 6:0 (38:32), last row queued
+            ``q[0]`` = 1 in 53:32                    (``a[24:10]``) in 21:7 (53:39)
+``u_bst1``  head of a queue that has no slot,        head entry in 6:0 for ``q[0]`` = 0, in
+            two queues per word                      38:32 for ``q[0]`` = 1
+``u_qdat``  one entry                                command word in 63:0
+``u_qlnk``  one entry                                next entry in 6:0, same-row bit in 7
+=========== ======================================== ==========================================
 
-``u_bst0`` and ``u_bst1`` hold two queues in each of their 128 words, and a
-write touches only its own queue's half through the mask. Where two users ask
-for one port in a cycle, the one named first in the table wins and the other
-waits a cycle. The word layouts of the four macros are fixed with the slice
-RTL and are added to this section then.
+=========== ============================================== ==============================================
+SRAM        Read port                                      Write port
+=========== ============================================== ==============================================
+``u_bst0``  state of the request in the input register,    state write-back of every enqueue, edge 5
+            sampled at edge 4
+``u_bst1``  head of a waiting queue loaded into a free     a new head that found no free slot, else the
+            slot, one per cycle                            successor of a yielding slot
+``u_qdat``  entry of a waiting slot's fetch (round-robin   command word of every enqueue, edge 5
+            over slots), else the refill of the head
+            issued the cycle before
+``u_qlnk``  link of the picked head, sampled at the issue  link of the old tail when an enqueue appends
+            edge and used the next cycle                   behind it, edge 5
+=========== ============================================== ==============================================
+
+The enqueue pipeline is the only user of every write port it needs, so it
+never stalls. The two writers of ``u_bst1`` never meet, because a slot does not
+yield in a cycle in which the enqueue stage may write a new head. A refill
+that loses ``u_qdat`` to a fetch fetches its entry in a later cycle.
 
 Enqueue pipeline
 ~~~~~~~~~~~~~~~~
@@ -597,83 +659,95 @@ A request enters the input register at edge 3. At edge 4 ``u_bst0`` samples
 the address of its queue's state and an entry is allocated. Between edges 4
 and 5 the row of the request is compared with the last row queued, and the
 queue's non-empty bit decides whether the queue was empty. At edge 5 the state
-is written back (new tail, its sequence number, its row), the command word is
-written into ``u_qdat``, and for a queue that was not empty the old tail's link
-(next entry and same-row bit) is written into ``u_qlnk``. A request to an empty
+is written back (new tail and its row), the command word is written into
+``u_qdat``, and for a queue that was not empty the old tail's link (next
+entry and same-row bit) is written into ``u_qlnk``. A request to an empty
 queue becomes its head, either in a free slot of its half at edge 5 or in
 ``u_bst1``.
 
 The state loop runs from ``u_bst0`` read data through the row compare and the
 empty test to the write data, and it must close in one cycle. A bypass
-register holds the state written at each edge with its queue, and a request
-whose state read meets a write-back of the same queue at the same edge uses
-the register instead of the read data. Back-to-back requests to one queue
-therefore see each other. This loop is the slice's critical path and must
+register holds the state written at each edge, and a request of the same
+queue at the next edge uses the register instead of the read data.
+Back-to-back requests to one queue therefore see each other. This loop must
 close within the SLVT limit.
 
 Queue ends
 ~~~~~~~~~~
 
 The non-empty vector marks queues with at least one entry. Each entry has a
-successor-valid flop, cleared when the entry is allocated and set when its own
-link is written. At an issue the link of the issued head is read from
-``u_qlnk`` and qualified by that flop. When the link is written at the same
-edge as it is read, the written link and a set flop are used. An issue whose
+successor-valid flop (``entry_linked``), cleared when the entry is allocated
+and set when its own link is written. Each slot keeps a copy of the flop of
+its head, set when an enqueue appends behind that entry, so that the issue
+path needs no 128-to-1 multiplexer. At an issue the link of the issued head is
+read from ``u_qlnk`` and qualified by that copy. When the link is written at
+the same edge as it is read, a bypass register supplies it. An issue whose
 head has no valid successor clears the queue's non-empty bit. The enqueue
 reads the vector with a same-cycle bypass, and an enqueue whose old tail issued
 between its state read and its write-back treats the queue as empty, so the
 request becomes the head.
 
 A generation bit per entry would not do, because a stale link passes as valid
-when its target entry has been reused an even number of times.
+when its target entry has been reused an even number of times (see Models).
 
 Window
 ~~~~~~
 
-The window has W slots in flops (W = 32, any even number from 16 to 40), in two
-halves of W/2. Half ``p`` holds only queues of issue port ``p``. A slot holds
-the head entry of its queue, its command word, its sequence number, the
-number of issues of its queue in a row and its age (cycles since it was
-loaded, saturating at 127).
+The window has W = 16 slots in flops, in two halves of 8. Half ``p`` holds
+only queues of issue port ``p``. A slot holds the head entry of its queue, its
+command word, the successor-valid copy, the number of issues of its queue in
+a row and its age (cycles since it was loaded, saturating at 127). Each slot's
+command word is loaded through its own clock gate (``u_gate``).
 
-A free slot of a half is filled in this order:
+A queue that is not empty and has no slot waits. In each half a registered
+pick chooses the waiting queue to load next: instances that hold no slot in
+the half first, then round-robin over instances, then round-robin over the
+chosen instance's banks. The pick lags the queues by one cycle. A free slot is
+filled in this order:
 
-1. a waiting queue (non-empty, without a slot) whose instance holds no slot in
-   that half, round-robin,
-2. a request to an empty queue from the enqueue pipeline at edge 5, when no
-   queue of the half waits,
-3. any waiting queue of the half, round-robin.
+1. the picked waiting queue, into the highest free slot of its half,
+2. a request to an empty queue from the enqueue pipeline at edge 5, into the
+   lowest free slot left after that load.
 
-A request to an empty queue while a queue of its half waits is written to
-``u_bst1`` like any other head. Loading a waiting queue reads its head from
-``u_bst1`` and then the entry from ``u_qdat``. With W/2 at least 8, every
-instance can hold a slot in each half.
+A request to an empty queue that finds no slot left is written to ``u_bst1``
+like any other head. Loading a waiting queue reads its head from ``u_bst1``
+and then the entry from ``u_qdat``, which takes three cycles. When both halves
+load, they take turns at the ``u_bst1`` read port. With W/2 = 8, every
+instance can hold exactly one slot in each half.
 
-When a slot issues and its link has a valid successor, the slot is refilled
-with that successor two edges after the issue (link read, then entry read).
-Otherwise the slot is freed. A slot whose queue has issued ``cfg_batch``
-requests in a row yields when a queue without a slot waits in its half. Its
-head is written back to ``u_bst1`` and the slot is freed.
+When a slot issues and its head has a valid successor, the slot is refilled
+with that successor: the link is read at the issue edge and the entry from
+``u_qdat`` at the next, so one queue issues at most once every three cycles.
+Otherwise the slot is freed.
+
+A slot whose queue has issued ``cfg_batch`` requests in a row yields, instead
+of refilling, when a queue without a slot waits in its half, no slot of that
+half is free and the enqueue stage cannot write ``u_bst1`` in that cycle. Its
+successor is written to ``u_bst1`` as the queue's head and the slot is freed.
 
 Selector
 ~~~~~~~~
 
 At each edge the selector registers at most one issue. A slot is eligible when
-it is valid, not being refilled, its issue port's egress credit counter is
-above zero and no refill hold excludes it.
+it is loaded, the egress credit counter of its half is above zero and it is
+not held.
 
-* A slot hits when its bank's open row is valid and equals its row. A hit is
-  preferred while the bank's hit count is below ``cfg_batch`` (0 acts as 1).
+* A slot hits when its row equals the open row of its bank, with the row
+  opened by the issue in the selector's output register forwarded. A hit is
+  preferred while the bank's hit count, after that issue, is below
+  ``cfg_batch`` (0 acts as 1).
 * The key of a slot is ``{preferred, score}``, with
-  ``score = wgt_value[instance] + (age >> 3)`` on 5 bits. The highest key
+  ``score = wgt_value[instance] + age[6:3]`` on 5 bits. The highest key
   wins, and a tie goes to the lowest slot index.
-* A preferred hit whose link has the same-row bit set and a valid successor
-  starts a refill hold. At the two selections that follow, slots of that bank
-  that do not hit are not eligible, so the refilled head keeps the row. The
-  hold applies only while the bank's hit count is below ``cfg_batch``.
-* An issued hit adds one to its bank's hit count (saturating at 15). An issued
-  miss opens its row, which loads the bank's row and owner, sets its valid bit
-  and clears its hit count.
+* A refill hold starts on any issue whose successor is in the open row,
+  including a miss that opens the row, while the bank's count is below
+  ``cfg_batch``. In the cycle after the issue a miss to that bank is held
+  if the issued head has a successor, whose row is not yet known. In the
+  cycle after that it is held if the link's same-row bit is set and the slot
+  did not yield. The refilled head therefore keeps the row.
+* The open-row table is updated one edge after the issue. An issued hit adds
+  one to its bank's hit count (saturating at 15). An issued miss loads the
+  bank's row and owner, sets its valid bit and clears its hit count.
 
 Only queue heads are candidates, so two requests of one instance to one bank
 are never reordered.
@@ -681,24 +755,25 @@ are never reordered.
 Conflict counters
 ~~~~~~~~~~~~~~~~~
 
-An issue by instance ``i`` that closes a valid row owned by instance ``j``
-(``j`` not ``i``) adds one to the conflict counter of ``i``. At the edge at
-which the slice samples ``epoch`` high, ``cnt_conflict`` is loaded with the
+An issued miss by instance ``i`` to a bank whose valid row is owned by instance
+``j`` (``j`` not ``i``) adds one to the conflict counter of ``i``. At the edge
+at which the slice samples ``epoch`` high, ``cnt_conflict`` is loaded with the
 counters and the counters are cleared. An increment at that edge counts into
 the new epoch.
 
 Re-weighting
 ------------
 
-The top's epoch counter drives ``epoch`` high for one cycle in every 4,096.
-The slices first sample it high at the 4,096th edge counted from the first
-edge at which the core is out of reset, and ``EPOCH_COUNT`` increments at the
+The top's epoch counter starts at 1 and drives ``epoch`` high for one cycle in
+every 4,096. The slices first sample it high at the 4,096th edge counted from
+the first edge at which the core runs, and ``EPOCH_COUNT`` increments at the
 same edge. With ``E`` that edge:
 
 ========= ==============================================================
 Edge      Event
 ========= ==============================================================
-E         slices load ``cnt_conflict`` and clear their counters
+E         slices load ``cnt_conflict`` and clear their counters,
+          ``EPOCH_COUNT`` increments
 E + 2     ``CONFLICTS[i]`` is loaded with the sum over the four slices
           (18 bits)
 E + 3     ``WEIGHT[i]`` and ``wgt_value`` are loaded
@@ -727,7 +802,7 @@ Edge   Stage                                               Level
 ====== =================================================== ========
 0      ingress register (acceptance)                       top
 1      admission register (bucket decision)                top
-2      crossbar FIFO output register, bypassed when empty  top
+2      crossbar output register, FIFO bypassed when empty  top
 3      slice input register                                slice
 4      state read (``u_bst0`` samples the address)         slice
 5      state write-back, slot loaded                       slice
@@ -737,21 +812,27 @@ Edge   Stage                                               Level
 9      sampled by the controller                           controller
 ====== =================================================== ========
 
-The two spare edges may take a repeater stage toward the slice farthest from
-the crossbar and any stage that timing adds. The floorplan note gives the
-route length and the stage count from ingress to each slice.
+A request takes three edges through the slice (edge 3 to edge 6), as measured
+in simulation. The two spare edges may take a repeater stage toward the slice
+farthest from the crossbar and any stage that timing adds. The route length
+and the stage count from ingress to each slice are given in *Floorplan of the
+memory bandwidth regulator*.
 
 Ordering and hazards
 --------------------
 
 The outcome at the ports wherever requests meet is given in *Interface of the
-memory bandwidth regulator*, section Where requests meet. Inside the design these hazards have fixed
-resolutions:
+memory bandwidth regulator*, section Where requests meet. Inside the design
+these hazards have fixed resolutions:
 
 * two ports and up to two releases on one bucket, judged in lane and age order,
 * an older request on port 1 and a younger one on port 0 of the same instance
   (age rule),
+* a younger head while an older request of its instance waits behind the
+  other port's head (follow rule),
 * a release and new traffic on one lane (lane ownership),
+* a new request of an instance whose park queue empties in the same cycle
+  (count at the start of the cycle),
 * a head refill that finds its entry in the park write buffer (taken from the
   buffer),
 * back-to-back enqueues to one queue (state bypass register),
@@ -762,12 +843,96 @@ resolutions:
 * reuse of an entry whose earlier link is still in ``u_qlnk`` (successor-valid
   flop).
 
-Two Murphi models (``make model``) check ownership, data, order and deadlock at
-the smallest size at which requests collide. The message model covers the
-ports, lanes, buckets, park queues and credit loops, with an unexpected message
-in any state as an error. The pipeline model covers the enqueue and issue
-pipelines cycle by cycle, with all their tables and only the stalls and bypasses
-stated here. Each counterexample becomes a testbench case.
+Models
+------
+
+Two Murphi models (``make model``) check ownership, data, order and deadlock
+at the smallest size at which requests collide. Both ran to completion without
+an error in the configuration given here.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model follows every request from acceptance to issue, and an
+unexpected message in any state is an error. It has two instances, two slices
+with one bank each, two request ports and every request on issue port 0.
+
+=================================== ==============================================
+Part                                Size in the model
+=================================== ==============================================
+ingress buffers                     2 entries per port
+crossbar FIFOs                      2, with input credits
+slice input buffer                  2 entries
+slice queues                        2 per instance
+egress FIFOs                        1
+controller                          depth 2, starting with 0 credits
+park queues                         depth 4, 2 flop heads, 2-entry write buffer,
+                                    alternating single-port macros
+requests per run                    at most 4
+=================================== ==============================================
+
+It contains the follow rule, the acceptance age, two releases per cycle (also
+from one instance), the owed lane and the share counters. Park macro reads
+take one cycle, a refill has priority over a drain, and the write buffer is
+searched on each refill. Token tests and release choices are left free. The
+model checks order per instance at the crossbar write and per queue at issue,
+no loss or duplication, the share counters, closed credit loops, overflow
+assertions and liveness. It explores 899,644 states in 131 to 169 s with two
+threads.
+
+It leaves out more than four requests per run, credit return delay,
+round-robin order (a fixed order stands in), the throttle, the 64 and 128
+limits, resets, the window, row hits, APB and starvation.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model steps the slice's enqueue and issue pipelines one edge per
+rule, with three queues, four entries and two slots. It contains the
+``u_bst0`` read that returns the data from before a write at the same edge,
+with the bypass register, the non-empty bypass, the free bitmap, the
+successor-valid flops, the link bypass, ``u_bst1`` heads with a one-cycle read
+and the refill two cycles after the issue. It checks that no stale link is
+followed, no successor is lost, order per queue, that every request issues
+exactly once, that no entry leaks, one slot per queue, and liveness. It
+explores 62,896 states in 3 s.
+
+It leaves out rows and same-row bits, the selector's priorities, yield,
+the two halves and the slot guaranteed to each instance, credits and the input
+register. A variant with a one-bit generation per entry in place of the
+successor-valid flops must fail, and ``make model`` checks that it does.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 12 50 33
+
+   * - No.
+     - Model
+     - Trace
+     - Decision
+   * - 1
+     - message
+     - Port 1 accepts A0 (slice 1) and then A1 (slice 0) of one instance, and
+       port 0 accepts A2 (slice 0) of the same instance. A0 parks, A2 follows
+       the parked head of port 1 and is admitted ahead of A1.
+     - A head follows the other port's head only when that head is the only
+       older request of its instance in the other buffer.
+   * - 2
+     - message
+     - In a copy of the model in which a new request tested its park queue
+       after the cycle's releases, a new request was admitted ahead of the
+       request released on lane 1.
+     - The park test uses the count at the start of the cycle.
+   * - 3
+     - pipeline
+     - With a one-bit generation per entry, the stale link of an entry to an
+       entry reused twice passes the check, and another queue's request
+       issues twice.
+     - Successor-valid flops, cleared at allocation and set when the entry's
+       own link is written.
 
 Clocking
 --------
@@ -783,9 +948,10 @@ Tree              Structure
 ================= ============================================================
 
 Register banks that load together are gated through the clock gate wrapper
-(``mbr_clock_gate``). Its test enable is ``scan_en``, so every gated flop shifts
-in the ``shift`` mode, and its enable is forced on while ``rst_core_n`` is
-low.
+(``mbr_clock_gate``): the configuration registers, the window slots' command
+words, the crossbar and egress FIFO entries, the park write buffer and head
+slots. Its test enable is ``scan_en``, so every gated flop shifts in the
+``shift`` mode, and its enable is forced on while ``rst_core_n`` is low.
 
 The APB bridge crosses between ``apb_clk`` and ``clk`` with a four-phase
 handshake (request rises, acknowledge rises, request falls, acknowledge falls).
@@ -800,15 +966,17 @@ Test and scan
 
 Scan chains are stitched by clock domain and by location. Every level has its
 scan ports in the RTL, where ``scan_out`` is tied low until the flow stitches
-the chains.
+the chains. The flops of a domain are sorted from west to east and split into
+equal halves, and each chain runs up the west part of its half and down the
+east part, so that it starts and ends near the south edge.
 
 ======= ================ =========== ====================================
 Chain   Level            Domain      Registers
 ======= ================ =========== ====================================
-2s      ``u_slice<s>``   ``clk``     west half of the slice
-2s + 1  ``u_slice<s>``   ``clk``     east half of the slice
-8       ``mbr_top``      ``clk``     top registers west of the die center
-9       ``mbr_top``      ``clk``     top registers east of the die center
+2s      ``u_slice<s>``   ``clk``     west half of the slice's flops
+2s + 1  ``u_slice<s>``   ``clk``     east half of the slice's flops
+8       ``mbr_top``      ``clk``     west half of the top's ``clk`` flops
+9       ``mbr_top``      ``clk``     east half of the top's ``clk`` flops
 10      ``mbr_top``      ``apb_clk`` APB registers
 ======= ================ =========== ====================================
 
@@ -821,78 +989,119 @@ not disturbed by the reset logic. ``scan_en`` enters on the west edge and is
 buffered as a tree to every scan flop and clock gate. It is timed in the
 ``shift`` mode at 10 ns and held at 0 in the ``func`` mode.
 
+Budgets
+-------
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+Every signal that crosses the slice boundary runs from a register on one side
+to a register on the other within one ``clk`` period. After the setup
+uncertainty, 1,076 ps of the 1,111 ps period remain, and they are split about
+evenly. The top's side is given 540 ps as the input or output delay of the
+slice's ports, counted from the mean clock arrival of the slice's tree, which
+leaves the slice 536 ps. The minimum delay is 0, since the slice meets hold
+by itself.
+
+=============================================== ========================================== ===========
+Slice ports                                     Register at the top                        Top's side
+=============================================== ========================================== ===========
+``enq_valid``, ``enq_data``                     crossbar output register (edge 2)          540 ps
+``enq_credit``                                  crossbar credit counter                    540 ps
+``iss_valid``, ``iss_data``                     egress FIFO entries (edge 7)               540 ps
+``iss_credit``                                  egress credit pulse register               540 ps
+``epoch``, ``wgt_value``, ``cfg_batch``,        re-weighting, register file, reset         540 ps
+``rst_n``, ``cnt_conflict``                     control
+``scan_in``, ``scan_out``                       neighbouring chain flops                   540 ps in ``func``,
+                                                                                           4,000 ps in ``shift``
+=============================================== ========================================== ===========
+
+The share was sized on the request side. The crossbar output register of the
+farthest copy is about 110 um from its slice's pins, which takes about 70 ps
+from clock to output and 180 ps of buffered wire at SS with the 5% derate,
+well within 540 ps. The slice's pins lie in the east half of its south edge,
+and the four orientations (N, MY, MX, R180) turn that window toward the band
+and toward the die center for every copy. The top-side path of every copy is
+therefore no longer than the worst one, and one budget holds in all four
+orientations.
+
+Measured top side
+~~~~~~~~~~~~~~~~~
+
+The figures below come from the placement of the top with trial slice views,
+commit 7ce4d8e (SS, ideal clock, wires estimated from placement). They rest on
+slice views from a placed slice and on typical-only SRAM models, so they are
+estimates. The issue side includes the setup time of the egress FIFO flop.
+
+========== ========================== =============================
+Slice      Crossbar to ``enq`` pins   ``iss`` pins to egress FIFO
+========== ========================== =============================
+u_slice0   372 ps                     547 ps
+u_slice1   280 ps                     581 ps
+u_slice2   308 ps                     593 ps
+u_slice3   233 ps                     601 ps
+========== ========================== =============================
+
+The issue side takes 547 to 601 ps, over its 540 ps share. The cause is the
+write enable of each egress FIFO: it is decoded from ``iss_data[5]`` and fans
+out to the 64 data bits of the entry, so the slice's ``iss_data[5]`` output
+passes through a chain of buffers before the data multiplexers. The fix under
+way in the RTL loads each egress FIFO entry through its own clock gate, which
+takes the decode off the data path. The issue side is measured again after
+that change.
+
 Floorplan
 ---------
-
-The figures below are estimates from the planned cell counts and from the
-abstract SRAM models of the kit, and they are replaced after the first
-synthesis. Coordinates are in micrometers, with the origin at the lower-left
-corner of the level, and give the lower-left corner of each placed object.
 
 Slice
 ~~~~~
 
+The slice is a 3:2 block with its four SRAMs in two columns at its west and
+east ends, pins toward the logic: ``u_bst0`` and ``u_bst1`` beside the enqueue
+pipeline, ``u_qdat`` and ``u_qlnk`` beside the window. Coordinates are in
+micrometers from the slice's lower-left corner and give the lower-left corner
+of each macro.
+
 ================== ============================================================
-Item               Plan
+Item               Value
 ================== ============================================================
-outline            110 x 74 (3:2), 8,140 um2
-utilization        52%, cells and macros over the outline
+outline            110.916 x 74.52 (2,054 sites by 276 rows)
+core               108.756 x 72.36, 1.08 from every edge
 routing            M1 to M6
 SRAMs              four ``fakeregfile_128x64``, 8.36 x 33.6 each
-``u_bst0``         west end, x 2.0, y 2.0, MY
-``u_bst1``         west end, x 2.0, y 38.4, MY
-``u_qdat``         east end, x 99.64, y 2.0, R0
-``u_qlnk``         east end, x 99.64, y 38.4, R0
-signal pins        south edge, east half (x 55 to 110), alternating M3 and M5
-power              M2 rails, M5 and M6 straps, M6 straps as pins
+``u_bst0``         (1.08, 4.32), MY
+``u_bst1``         (1.08, 38.88), MY
+``u_qdat``         (101.466, 4.32), R0
+``u_qlnk``         (101.466, 38.88), R0
+signal pins        306, on the south edge from x 55.46 to 96.48, M3 and M5
+power              M1 and M2 rails, M5 straps (0.12 wide) and M6 straps
+                   (0.288 wide) at a 5.4 pitch, the M6 straps as pins
 ================== ============================================================
 
-The macros have their pins on one long edge and are turned so that the pins
-face the logic. ``u_bst0`` and ``u_bst1`` stand beside the enqueue pipeline,
-``u_qdat`` and ``u_qlnk`` beside the window. The outline holds the planned
-24,000 cells at an average of 0.13 um2 (3,120 um2) and the macros (1,124 um2)
-at 52%. The pins are placed so that in each of the four orientations they lie
-on the edge that faces the band and in the half nearer the die center.
+The core was sized from the synthesized netlist at W = 16 with scan flops:
+2,940 um2 of cells, 1,124 um2 of SRAMs and about 28 um2 of taps make 4,092
+um2, which is 52% of a 108.756 x 72.36 core (aspect 1.50). Each SRAM column
+holds two macros with a 0.96 gap and is centered in height on a 2.16 step,
+which keeps the SRAM pins on M4 tracks and the macros on row edges. The pin
+window runs from the middle of the south edge to 3 um short of the halo of
+the east column. Its 41 um take about 850 pins on alternating M3 and M5 tracks at a
+48 nm step, so the 306 pins use about a third of it.
 
 Top
 ~~~
 
-================== ============================================================
-Item               Plan
-================== ============================================================
-outline            232 x 232
-routing            M1 to M7, with M8 and M9 for power
-slices             SW (0, 0) MX, SE (122, 0) R180, NW (0, 158) R0,
-                   NE (122, 158) MY
-band               y 74 to 158, the whole width
-channels           x 110 to 122 between the columns, north and south of the band
-monitor site       (128, 122) to (148, 142), blocks cells and M1 to M7
-``u_park0``        x 152, y 95, MY
-``u_park1``        x 213, y 95, R0
-request pins       north edge, x 110 to 122, alternating M3 and M5
-issue pins         south edge, x 110 to 122, alternating M3 and M5
-APB, scan, clocks  west edge, in the band, M4, with ``rst_n`` and
-                   ``apb_rst_n``
-================== ============================================================
+The top places the four slices in two rows and two columns, mirrored so that
+every slice's pin window faces the band between the rows and the channel
+between the columns. The band carries the top's logic, placed by the global
+placer without regions, and the two park SRAMs, which stand east of the
+monitor site with the park logic between them. Requests enter over the channel
+on the north edge and issues leave over it on the south edge, so the northern
+slices' issue traffic crosses the band to the egress. The monitor site lies
+12 um east and 6 um north of the die center and blocks cells and M1 to M7.
 
-The width is two slices and one channel, and a near-square outline then sets
-the band at 232 - 2 x 74 = 84. The band holds, from west to east, APB and
-configuration, the ingress (north center), the admission and the crossbar west
-of the monitor site, and the park logic between the two park SRAMs east of it.
-The egress sits at the south center. No stretch of the band between two slices
-is left empty. The top's content (16,000 cells at 0.13 um2 and two park
-SRAMs of 702 um2) fills about 18% of the band.
-
-The monitor site lies 12 east and 6 north of the die center. It pushes the
-crossbar west and south of the center, which makes the northeast slice the
-farthest from it. The issue traffic of the northern slices crosses the band to
-the egress around the site.
-
-The north edge carries 156 pins (two request ports of 74 and ``req_throttle``)
-and the south edge 132 (two issue ports of 66). In the 12 um window over a
-channel, pins on every other track of M3 (36 nm pitch) and M5 (48 nm pitch)
-alternate, which gives room for 250 pins. Where a window needs more than the
-channel's width, a margin strip between the die edge and the slices widens it.
+The coordinates, the derivation of the main sizes, the pin windows, the power
+grid, the bumps and the paths from ingress to each slice are given in
+*Floorplan of the memory bandwidth regulator*.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -909,20 +1118,31 @@ for the slice. The drops of the two levels add, since a slice's cells see the
 drop at its pins plus the drop inside it. The top carries the current of the
 whole die from the bumps over long M9, M8 and M7 paths, while a slice carries
 only its own over the short way from its M6 pins down to its rails, so the top
-takes the larger share.
+takes the larger share. No static IR drop run has been made at either level
+yet.
 
-Size estimates
---------------
+Size
+----
 
-=============== ============ ======= ======== ===============
-Level           Cells        SRAMs   Copies   Cells in total
-=============== ============ ======= ======== ===============
-``mbr_slice``   24,000       4       4        96,000
-``mbr_top``     16,000       2       1        16,000
-total                        18               112,000
-=============== ============ ======= ======== ===============
+The window sets the slice's size. W was planned at 32 and was set after the
+first synthesis of both levels (commit 7bb2641 for the slice at W = 32, 273686a
+for the top, the smaller windows from the same scripts) to the even value from
+16 to 40 that brings the total nearest the planned 112,000 cells.
 
-The window sets the slice's size. W is planned at 32 and is set after the first
-synthesis to the even value from 16 to 40 that brings the total nearest
-112,000 cells. Throughput stays at two requests per cycle for any W in that
-range. Cell counts and areas here are estimates until that synthesis.
+================ ======== ========= =========== ==========================
+Netlist          Cells    Registers Area (um2)  Four slices and top
+================ ======== ========= =========== ==========================
+slice, W = 32    28,978   5,350     5,188       164,841
+slice, W = 24    23,775   4,550     4,462       144,029
+slice, W = 20    21,429   4,150     4,095       134,645
+slice, W = 16    19,198   3,746     3,768       125,721
+top, own logic   48,929   8,932     8,237
+================ ======== ========= =========== ==========================
+
+The areas include the SRAMs. Each pair of window slots costs about 580 cells,
+and even the smallest window leaves the total 12% over the plan, so W = 16.
+The excess sits in the top, whose own logic came to about three times the
+16,000 cells planned, mostly in the admission unit (park queue heads, bucket
+levels and the token test). After the timing fix in the admission the top's
+own logic has 48,802 cells. The design has 18 SRAM macros: four in each slice
+and the two park SRAMs.
