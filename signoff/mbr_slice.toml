@@ -14,9 +14,28 @@ sdc = ["constraints/mbr_slice_func.sdc"]
 name = "shift"
 sdc = ["constraints/mbr_slice_shift.sdc"]
 
+# port budgets of the partition, derived from the top's floorplan in the specification's budget section
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.54]
+output_ns = [0.0, 0.54]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+against = "mean"
+
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+
+# the top's testbench, which tests the slice where it stands, builds the park SRAMs too
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.v"]
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the port matches the top's scan control; the slice has no reset synchronizer or test mux for it to select"
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
