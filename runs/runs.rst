@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something, newest last. Slack is the
+sign-off command's where the stage is "sign-off", else the flow's own report
+at SS (setup) and the worst corner (hold). Records of the runs are beside this
+table.
+
+============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
+Run                           Commit    Stage      WNS (ps)  TNS (ns) Hold (ps) Overflow   DRC       Area (um2)   Record
+============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
+slice synthesis, W = 32       7bb2641   synthesis  --        --       --        --         --        5,188        first_synthesis.rst
+top synthesis                 273686a   synthesis  -161      --       --        --         --        8,237        first_synthesis.rst
+slice synthesis, W = 16       580e5c8   synthesis  --        --       --        --         --        3,768        first_synthesis.rst
+slice placement, W = 32       51ea511   placement  +55.1     0        -4.2      0          --        4,688 cells  slice_place_w32.rst
+top placement, trial views    7ce4d8e   placement  +43.8     0        +22.2     59 tracks  --        9,149 cells  top_place_trial.rst
+slice sign-off 1              e4fca8e   sign-off   +36.0     0        +14.3     0          0         3,212 cells  mbr_slice_signoff_1.rst
+slice grid for IR drop        60c347c sign-off   +40.2*    0        +14.8*    0          0         3,212 cells  mbr_slice_ir.rst
+============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
+
+Figures marked * are the flow's own final report, where the sign-off run
+ran only the power, drop, grid, routing and DRC checks.
