@@ -158,7 +158,8 @@ floorplan is changed.
        credits, or stops.
      - serious
      - The controller returns no credit before the 8th edge after ``rst_n``
-       rises, and the regulator counts credits from the 5th.
+       rises, and the regulator counts credits from the 4th (5th if the first
+       synchronizer stage resolves late).
      - ``test=reset`` (first credit at exactly the 8th edge), ``test=credits``
    * - DR2-4
      - Releases had to come from different instances, so a single parked
