@@ -16,6 +16,12 @@ BLOCKS_mbr_top := mbr_slice
 export BLOCK_LEFS ?=
 export BLOCK_LIBS ?=
 
+# a level's block views, set by the level's own make rules; every rule of a level passes
+# its own, since target variables of the top would reach the slice's rules too
+block_lefs = $(BLOCK_LEFS_$(1))
+block_libs = $(BLOCK_LIBS_$(1))
+block_gds = $(BLOCK_GDS_$(1))
+
 STAMP := flow/stamp.sh
 FLOW_FILES := flow/asap7.mk flow/asap7.tcl flow/open.tcl $(PNR_TOOL_FILES)
 
@@ -23,10 +29,13 @@ FLOW_FILES := flow/asap7.mk flow/asap7.tcl flow/open.tcl $(PNR_TOOL_FILES)
 .SECONDARY:
 .DELETE_ON_ERROR:
 
-# the slice from its rtl to the layout and the views that the top reads
+# both levels from the rtl to GDS, the slice first, since the top's layout reads its views
 .DEFAULT_GOAL := all
-all:
+.PHONY: all-levels
+all: all-levels
+all-levels:
 	$(MAKE) LEVEL=mbr_slice gds views
+	$(MAKE) LEVEL=mbr_top gds
 
 STAGES := floorplan place cts grt route final
 
@@ -57,12 +66,13 @@ endef
 # a layout stage reads the previous stage's database and is redone when that
 # database, its scripts, the level's settings or the constraints change
 define stage_rules
-$(BUILD)/$(1)/$(2)/inputs.md5: $(3) FORCE
+$(BUILD)/$(1)/$(2)/inputs.md5: $(3) $(call block_lefs,$(1)) $(call block_libs,$(1)) FORCE
 	@$(STAMP) $$@ $(3) flow/$(2).tcl $(4) $(FLOW_FILES) $$(wildcard flow/$(1)/*.tcl) \
-	  constraints/$(1)_func.sdc $(call flow_sdc,$(1)) "$(THREADS)"
+	  constraints/$(1)_func.sdc $(call flow_sdc,$(1)) $(call block_lefs,$(1)) $(call block_libs,$(1)) "$(THREADS)"
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
 	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$$(@D) STAGE_SDC=$(call flow_sdc,$(1)) \
+	  BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" \
 	  $(PNR_RUN) flow/$(2).tcl > $$(@D)/$(2).log 2>&1 || (tail -30 $$(@D)/$(2).log; exit 1)
 	@if [ -f $$(@D)/timing.rpt ]; then cat $$(@D)/timing.rpt; fi
 endef
@@ -84,11 +94,11 @@ CELL_GDS = $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_2201
 define gds_rules
 $(BUILD)/$(1)/final/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $$< --output $$@ \
-	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(BLOCK_LEFS) --reference-dir $$(@D)
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(call block_lefs,$(1)) --reference-dir $$(@D)
 
-$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/klayout.lyt
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/final/final.odb $(BUILD)/$(1)/final/klayout.lyt $(call block_gds,$(1))
 	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' $(KLAYOUT) -zz -rd design_name=$(1) -rd in_def=$$(@D)/final.def \
-	  -rd in_files="$(CELL_GDS) $(BLOCK_GDS)" -rd seal_file="" -rd out_file=$$@ \
+	  -rd in_files="$(CELL_GDS) $(call block_gds,$(1))" -rd seal_file="" -rd out_file=$$@ \
 	  -rd tech_file=$$(@D)/klayout.lyt -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py > $$(@D)/gds.log 2>&1 || (tail -20 $$(@D)/gds.log; exit 1)
 endef
@@ -103,15 +113,15 @@ define block_view_rules
 $(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_SS.lib &: $(BUILD)/$(1)/final/final.odb flow/views.tcl constraints/$(1)_func.sdc
 	@mkdir -p $$(@D)
 	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_OUT=$$(@D) VIEW_CORNER=SS \
-	  VIEW_LEF=$$(@D)/$(1).lef $(PNR_RUN) flow/views.tcl > $$(@D)/views_SS.log 2>&1 || (tail -20 $$(@D)/views_SS.log; exit 1)
+	  VIEW_LEF=$$(@D)/$(1).lef BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" $(PNR_RUN) flow/views.tcl > $$(@D)/views_SS.log 2>&1 || (tail -20 $$(@D)/views_SS.log; exit 1)
 
 $(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib: $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb flow/views.tcl constraints/$(1)_func.sdc
 	@mkdir -p $$(@D)
 	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_OUT=$$(@D) VIEW_CORNER=$$* \
-	  VIEW_LEF= $(PNR_RUN) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || (tail -20 $$(@D)/views_$$*.log; exit 1)
+	  VIEW_LEF= BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" $(PNR_RUN) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || (tail -20 $$(@D)/views_$$*.log; exit 1)
 endef
 
-$(eval $(call block_view_rules,mbr_slice))
+$(foreach level,$(LEVELS),$(eval $(call block_view_rules,$(level))))
 
 views: $(BUILD)/$(LEVEL)/views/$(LEVEL).lef $(foreach corner,$(BLOCK_VIEW_CORNERS),$(BUILD)/$(LEVEL)/views/$(LEVEL)_$(corner).lib)
 
@@ -187,3 +197,25 @@ ci-early: ci-flow
 	$(MAKE) LEVEL=mbr_top synth
 	$(SIGNOFF) run signoff/mbr_slice.toml --early $(BUILD)/mbr_slice/place/place.def --out $(BUILD)/ci/early_mbr_slice
 	$(SIGNOFF) run signoff/mbr_top.toml --early $(BUILD)/mbr_top/synth/synth.v --out $(BUILD)/ci/early_mbr_top
+
+# hand-off to chip integration: each level's GDS, LEF, Liberty of each corner, netlist,
+# parasitics and constraints
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES = $(foreach level,$(LEVELS), \
+  $(BUILD)/$(level)/final/final.gds $(BUILD)/$(level)/final/final.v $(BUILD)/$(level)/final/final.spef \
+  $(BUILD)/$(level)/views/$(level).lef $(foreach corner,$(BLOCK_VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
+  constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  cp $(BUILD)/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
+	  cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
+	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
+	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
+	done
+	@cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MD5SUMS
+	@ls -R $(HANDOFF)

@@ -6,7 +6,7 @@ create_clock -name apb_clk -period 10000 [get_ports apb_clk]
 set_clock_uncertainty -setup 35 [get_clocks {clk apb_clk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk apb_clk}]
 
-# scan shift
+# scan shift: the tester holds scan enable and scan mode high while it shifts
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports scan_mode]
 

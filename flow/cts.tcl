@@ -10,8 +10,9 @@ set_wire_rc -clock -layer M5
 # so their clock pins leave the net now and join the register tree after it
 set macro_nets {}
 set macro_pins {}
+# hardened blocks stay on the tree, which balances them by the insertion delay of their views
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] getName] ne $macro_master} continue
     foreach pin $macro_clock_pins {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue

@@ -17,8 +17,13 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
 # the SRAMs have a typical view only, which stands at every corner
 if {![info exists corners]} { set corners ss }
 if {[llength $corners] > 1} { define_corners {*}$corners }
+# a block's view of each corner lies beside its slow one, named by the corner
 foreach corner $corners {
-    set libs [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)]
+    set block_libs {}
+    foreach lib $::env(BLOCK_LIBS) {
+        lappend block_libs [regsub {_SS\.lib$} $lib _[string toupper $corner].lib]
+    }
+    set libs [concat $::env(LIBS_[string toupper $corner]) $::env(MACRO_LIBS) $block_libs]
     foreach lib $libs {
         if {[llength $corners] > 1} {
             read_liberty -corner $corner $lib
@@ -145,4 +150,32 @@ proc report_stage {name} {
     report_tns
     report_wns
     report_worst_slack -min
+}
+
+# SLVT cells whose worst output slack exceeds the level's slvt_floor (ps) go back to their
+# LVT twins, so that repairs keep SLVT for the paths that need it; the specification caps
+# the SLVT share of cells
+proc recover_slvt {} {
+    if {![info exists ::slvt_floor]} return
+    set db [ord::get_db]
+    set swapped 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [[$inst getMaster] getName]
+        if {![regsub {_ASAP7_75t_SL$} $name _ASAP7_75t_L twin]} continue
+        set slack ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getIoType] ne "OUTPUT" || [$iterm getNet] eq "NULL"} continue
+            set pin_slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+            if {$slack eq "" || $pin_slack < $slack} { set slack $pin_slack }
+        }
+        if {$slack eq "" || $slack < $::slvt_floor} continue
+        set master [$db findMaster $twin]
+        if {$master eq "NULL"} continue
+        lappend moves $inst $master
+    }
+    foreach {inst master} [expr {[info exists moves] ? $moves : {}}] {
+        $inst swapMaster $master
+        incr swapped
+    }
+    puts "recover_slvt: $swapped cells from SLVT to LVT above $::slvt_floor ps of slack"
 }

@@ -10,7 +10,11 @@ read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS) $::env(BLOCK_LEFS)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $::env(BLOCK_LIBS)] {
+set block_libs {}
+foreach lib $::env(BLOCK_LIBS) {
+    lappend block_libs [regsub {_SS\.lib$} $lib _$corner.lib]
+}
+foreach lib [concat $::env(LIBS_$corner) $::env(MACRO_LIBS) $block_libs] {
     read_liberty $lib
 }
 read_db $::env(STAGE_IN)

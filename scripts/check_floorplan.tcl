@@ -11,13 +11,20 @@ set targets {
         utilization {52.0 4.0}
         aspect {1.5 0.1}
         pins {{* bottom {M3 M5} 0.5 1.0}}
+        facing {* middle}
+        orient {}
+        channel {}
         keepout {}
         chains 2
     }
     mbr_top {
         utilization {}
         aspect {1.0 0.05}
-        pins {{req* top {M3 M5} 0.0 1.0} {iss* bottom {M3 M5} 0.0 1.0} {apb_* left {} 0.0 1.0} {scan_* left {} 0.0 1.0}}
+        pins {{req* top {M3 M5} 0.0 1.0} {iss* bottom {M3 M5} 0.0 1.0} {apb_* left {} 0.0 1.0} {scan_* left {} 0.0 1.0}
+              {clk left {} 0.0 1.0} {rst_n left {} 0.0 1.0}}
+        facing {fakeram_256x64 pair mbr_slice band}
+        orient {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
+        channel {mbr_slice 12.0}
         keepout {12.0 6.0 20.0 20.0 M1 M7}
         chains 3
     }
@@ -102,25 +109,84 @@ foreach bterm [$block getBTerms] {
     if {![llength [$bterm getBPins]]} { fail "pin $name: not placed" }
 }
 
-# macros: pins toward the logic, that is toward the core's middle
-set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+# macros: pins toward the logic, by master either toward the core's middle, toward the
+# pair's middle for a pair with the logic between them, or up or down toward the band
+set pairs [dict create]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
+    dict lappend pairs [[$inst getMaster] getName] [expr {([$box xMin] + [$box xMax]) / 2.0}]
+}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set master [[$inst getMaster] getName]
+    set rule ""
+    dict for {pattern candidate} [dict get $target facing] {
+        if {[string match $pattern $master]} { set rule $candidate; break }
+    }
+    switch $rule {
+        middle - band { set middle [expr {([$core xMin] + [$core xMax]) / 2.0}] }
+        pair {
+            set centres [dict get $pairs $master]
+            set middle [expr {([tcl::mathfunc::min {*}$centres] + [tcl::mathfunc::max {*}$centres]) / 2.0}]
+        }
+        default { fail "macro [$inst getName]: no facing rule for $master"; continue }
+    }
+    set box [$inst getBBox]
+    set axis [expr {$rule eq "band" ? "y" : "x"}]
+    if {$axis eq "y"} { set middle [expr {([$core yMin] + [$core yMax]) / 2.0}] }
     set sum 0.0
     set count 0
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
         set shape [$iterm getBBox]
-        set sum [expr {$sum + ([$shape xMin] + [$shape xMax]) / 2.0}]
+        set sum [expr {$sum + ([$shape ${axis}Min] + [$shape ${axis}Max]) / 2.0}]
         incr count
     }
     if {!$count} continue
-    set pins_x [expr {$sum / $count}]
-    set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
-    set facing [expr {($pins_x - $centre) * ($middle - $centre) > 0}]
+    set pins [expr {$sum / $count}]
+    set centre [expr {([$box ${axis}Min] + [$box ${axis}Max]) / 2.0}]
+    set facing [expr {($pins - $centre) * ($middle - $centre) > 0}]
     if {!$facing} { fail "macro [$inst getName]: pins face away from the logic ([$inst getOrient])" }
     if {[$inst getOrient] ni {R0 MX MY R180}} { fail "macro [$inst getName]: turned [$inst getOrient]" }
+}
+
+# the copies of a hardened block, each in the orientation that the floorplan gives it
+dict for {name orient} [dict get $target orient] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { fail "macro $name: not in the layout"; continue }
+    if {[$inst getOrient] ne $orient} { fail "macro $name: [$inst getOrient], not $orient" }
+}
+
+# channels: the gap between two copies of a hardened block side by side, at most as wide
+# as the target, and each copy with a neighbour in its row
+set channel [dict get $target channel]
+if {[llength $channel]} {
+    lassign $channel master widest
+    set boxes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master} { lappend boxes [list [$inst getName] [$inst getBBox]] }
+    }
+    foreach first $boxes {
+        lassign $first name box
+        set nearest ""
+        foreach second $boxes {
+            lassign $second other next
+            if {$other eq $name || [$next yMax] <= [$box yMin] || [$next yMin] >= [$box yMax]} continue
+            if {[$next xMin] >= [$box xMax]} {
+                set gap [um [expr {[$next xMin] - [$box xMax]}]]
+            } elseif {[$box xMin] >= [$next xMax]} {
+                set gap [um [expr {[$box xMin] - [$next xMax]}]]
+            } else {
+                fail "macro $name overlaps $other"
+                continue
+            }
+            if {$nearest eq "" || $gap < $nearest} { set nearest $gap }
+        }
+        if {$nearest eq ""} { fail "macro $name: no copy beside it in its row"; continue }
+        puts [format "channel beside %s: %.3f um" $name $nearest]
+        if {$nearest > $widest} { fail [format "macro %s: channel %.3f um, wider than %.1f" $name $nearest $widest] }
+    }
 }
 
 # keep-out: from the die's middle, blocking cells and the named routing layers
@@ -161,7 +227,7 @@ set flops 0
 foreach inst [$block getInsts] {
     if {[$inst findITerm SI] ne "NULL" && [$inst findITerm SE] ne "NULL"} { incr flops }
 }
-# repair may put buffers and inverters between a flop and the next scan input, a whole
+# repair may put buffers and inverters (clock-class inverters too) between a flop and the next scan input, a whole
 # buffer tree where the flop has many loads;
 # gives the next flop, or the net that reaches a scan output
 proc next_on_chain {net} {
@@ -178,7 +244,7 @@ proc next_on_chain {net} {
             foreach iterm [$net getITerms] {
                 if {[$iterm getIoType] ne "INPUT"} continue
                 set inst [$iterm getInst]
-                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                if {![regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} continue
                 set output [[$inst findITerm Y] getNet]
                 if {$output ne "NULL"} { lappend later $output }
             }

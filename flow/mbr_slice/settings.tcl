@@ -11,9 +11,11 @@ set clock_layers M4-M6
 set top_layer M6
 set supply_pin_layer M6
 
-# pins on the south edge, in the east half, clear of the east SRAM column
+# pins on the south edge, in the east half, clear of the east SRAM column. All on M3:
+# M3 tracks lie at odd and M5 tracks at even multiples of 6 nm from a copy's axis, so a
+# copy mirrored in y can have the tracks of one of the two layers under its pins, not both
 set pin_edge bottom
-set pin_layers {M3 M5}
+set pin_layers {M3}
 set pin_clearance 3.0
 
 # SRAMs, pins toward the logic: bst at the west end beside the enqueue pipeline,

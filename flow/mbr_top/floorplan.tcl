@@ -22,7 +22,7 @@ proc find_instance {master pattern} {
 }
 
 # slices
-# the orientation gives the corner: mirrored in y to the east column, in x to the south row
+# place_macro moves each copy onto the tracks of its pins
 set slice [$db findMaster $slice_master]
 set slice_width [um [$slice getWidth]]
 set slice_height [um [$slice getHeight]]
@@ -36,11 +36,11 @@ set band_uy [expr {$band_ly + $band_height}]
 set channel_lx [expr {$core_lx + $slice_width}]
 set channel_ux [expr {$channel_lx + $channel_width}]
 
-foreach {name orientation} $slice_copies {
-    set x [expr {$orientation in {MY R180} ? $channel_ux : $core_lx}]
-    set y [expr {$orientation in {MX R180} ? $core_ly : $band_uy}]
+foreach {name column row orientation} $slice_copies {
+    set x [expr {$column eq "east" ? $channel_ux : $core_lx}]
+    set y [expr {$row eq "south" ? $core_ly : $band_uy}]
     set inst [find_instance $slice_master $name]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list [um [dbu $x]] [um [dbu $y]]] -orientation $orientation
     $inst setPlacementStatus FIRM
 }
 
@@ -57,6 +57,12 @@ set site_ly [expr {[um [$die yMin]] + [um [$die dy]] / 2 + $north}]
 set site_ux [expr {$site_lx + $width}]
 set site_uy [expr {$site_ly + $height}]
 odb::dbBlockage_create $block [dbu $site_lx] [dbu $site_ly] [dbu $site_ux] [dbu $site_uy]
+
+# a soft ring around the site keeps the placer from packing cells against its edges, whose
+# gcells the site's obstruction already narrows
+set ring [odb::dbBlockage_create $block [dbu [expr {$site_lx - $site_ring}]] [dbu [expr {$site_ly - $site_ring}]] \
+    [dbu [expr {$site_ux + $site_ring}]] [dbu [expr {$site_uy + $site_ring}]]]
+$ring setSoft
 set tech [ord::get_db_tech]
 for {set routing [[$tech findLayer $low] getRoutingLevel]} {$routing <= [[$tech findLayer $high] getRoutingLevel]} {incr routing} {
     odb::dbObstruction_create $block [$tech findRoutingLayer $routing] [dbu $site_lx] [dbu $site_ly] [dbu $site_ux] [dbu $site_uy]
@@ -81,20 +87,31 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $row_site $east_lx $row_ly $orient HORIZONTAL $east_sites $site_step
 }
 
-# park SRAMs, centred in the band, the first beside the site and the second flush with the core's east edge
-# a step of 2.16 um keeps the SRAM pins on M4 tracks and the macros on row edges
+# park SRAMs, centred in the band, the first a channel east of the site and the second flush with the core's east edge
+# multiples of 2.16 um from the die's origin keep the SRAM pins on M4 tracks and the macros on row edges
 set step 2.16
 set park [$db findMaster $macro_master]
 set park_width [um [$park getWidth]]
 set park_height [um [$park getHeight]]
-set park_y [expr {$core_ly + ceil(($band_ly + ($band_height - $park_height) / 2 - $core_ly) / $step) * $step}]
+set park_y [expr {ceil(($band_ly + ($band_height - $park_height) / 2) / $step) * $step}]
 set park_x [list \
-    [expr {$core_lx + ceil(($site_ux + $macro_halo - $core_lx) / $site_width) * $site_width}] \
+    [expr {$core_lx + ceil(($site_ux + $park_channel + $macro_halo - $core_lx) / $site_width) * $site_width}] \
     [expr {$core_lx + floor(($core_ux - $park_width - $core_lx) / $site_width) * $site_width}]]
 foreach {name orientation} $park_macros x $park_x {
     set inst [find_instance $macro_master *${name}*]
-    place_macro -macro_name [$inst getName] -location [list $x $park_y] -orientation $orientation -exact
+    place_macro -macro_name [$inst getName] -location [list $x $park_y] -orientation $orientation
     $inst setPlacementStatus FIRM
+
+    # the pins lie on the west edge, east once mirrored: a soft strip beyond the halo there
+    # leaves their M4 escapes the tracks that the placer's cells took at global route
+    set box [$inst getBBox]
+    if {$orientation eq "MY"} {
+        set strip_lx [expr {[um [$box xMax]] + $macro_halo}]
+    } else {
+        set strip_lx [expr {[um [$box xMin]] - $macro_halo - $park_pin_strip}]
+    }
+    set strip [odb::dbBlockage_create $block [dbu $strip_lx] [$box yMin] [dbu [expr {$strip_lx + $park_pin_strip}]] [$box yMax]]
+    $strip setSoft
 }
 
 # pins: requests and issues over the channel, the rest west at the band

@@ -7,7 +7,8 @@
 # aspect of 0.954.
 set slice_sites 2054
 set slice_rows 276
-set channel_sites 222
+# 221 sites leave the channel under 12 um once place_macro has put each copy on its pin tracks
+set channel_sites 221
 set band_rows 356
 set core_sites [expr {2 * $slice_sites + $channel_sites}]
 set core_rows [expr {2 * $slice_rows + $band_rows}]
@@ -20,17 +21,21 @@ set clock_layers M4-M7
 set top_layer M7
 set supply_pin_layer M9
 
-# slice copies, each turned so that its pin window faces the band and the die's middle
+# slice copies by column and row, mirrored so that each pin window faces the band and
+# the channel: northwest N, northeast MY, southwest MX, southeast R180. The slice's pins
+# all lie on M3, whose tracks a copy mirrored in y keeps under them once place_macro
+# has moved it onto them.
 set slice_master mbr_slice
 set slice_copies {
-    u_slice0 N
-    u_slice1 MY
-    u_slice2 MX
-    u_slice3 R180
+    u_slice0 west north N
+    u_slice1 east north MY
+    u_slice2 west south MX
+    u_slice3 east south R180
 }
 
 # monitor site: lower-left corner east and north of the die's middle, size, blocked layers
 set keepout {12.0 6.0 20.0 20.0 M1 M7}
+set site_ring 1.5
 
 # park SRAMs east of the monitor site with the park logic between them, pins toward it
 set macro_master fakeram_256x64
@@ -39,6 +44,10 @@ set park_macros {
     u_park1 R0
 }
 set macro_halo 2.0
+# the park logic lies north and south of the site as well, and its wires between the two
+# overflowed the 2 um between the site and the first SRAM: leave a routing channel there
+set park_channel 8.0
+set park_pin_strip 3.0
 
 # requests north and issues south over the channel, alternating M3 and M5;
 # apb, scan, clocks and resets west at the band on M4
@@ -55,6 +64,27 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 set place_density 0.60
+# routes around the monitor site's corners overflowed while the placer saw no congestion there
+set place_congestion_aim 0.9
+# the egress muxes beside the issue pins overflowed M4 at global route
+set place_padding {u_egress.* 1}
 
 # chains 8 and 9 on clk and 10 on apb_clk; 0 to 7 pass through to the slices
 set scan_chains {clk {8 9} apb_clk {10}}
+
+# clock tree of BUFx12 class; the slices' registers sit behind their own tree, whose
+# latency the slice views give, and the tree builder balances the top's registers to it
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew 30
+set macro_clock_pins {clk}
+
+# repair aims, in ps
+set hold_margin 10
+set setup_margin 5
+
+# detailed routing starts only with this much setup slack at global route
+set route_entry_slack -20
+
+# SLVT cells with this much setup slack, in ps, go back to LVT after each repair
+set slvt_floor 40

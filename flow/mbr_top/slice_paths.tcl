@@ -1,5 +1,12 @@
 source [file join [file dirname [file dirname [file normalize [info script]]]] open.tcl]
-estimate_parasitics -placement
+
+# a routed stage is timed on its extracted wires, a placement on estimates
+set spef [file rootname $::env(STAGE_IN)].spef
+if {[file exists $spef]} {
+    read_spef $spef
+} else {
+    estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -99,8 +106,21 @@ foreach inst [$block getInsts] {
     if {[string match u_admission.u_ingress* [$inst getName]] && [is_flop $inst]} { lappend ingress $inst }
 }
 
+# routed length of the top's nets at each slice's signal pins, mean and longest
+proc wire_lengths {inst} {
+    set lengths {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND CLOCK}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+        lappend lengths [expr {[[$net getWire] getLength] / $::dbu}]
+    }
+    if {![llength $lengths]} { return {0.0 0.0} }
+    list [expr {[tcl::mathop::+ {*}$lengths] / [llength $lengths]}] [tcl::mathfunc::max {*}$lengths]
+}
+
 set report [open $out/slice_paths.rpt w]
-puts $report [format "%-9s %8s %8s %8s %10s" slice enq_ps stages route_um iss_ps]
+puts $report [format "%-9s %8s %8s %8s %10s %9s %9s" slice enq_ps stages route_um iss_ps wire_mean wire_max]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $slice_master} continue
     set slice [$inst getName]
@@ -110,7 +130,8 @@ foreach inst [$block getInsts] {
     for {set index 1} {$index < [llength $steps]} {incr index} {
         set route [expr {$route + [distance [centre [lindex $steps $index-1]] [centre [lindex $steps $index]]]}]
     }
-    puts $report [format "%-9s %8.1f %8d %8.1f %10.1f" $slice [enq_delay $slice] $depth $route [iss_delay $slice]]
+    lassign [wire_lengths $inst] wire_mean wire_max
+    puts $report [format "%-9s %8.1f %8d %8.1f %10.1f %9.1f %9.1f" $slice [enq_delay $slice] $depth $route [iss_delay $slice] $wire_mean $wire_max]
     puts $report "  ingress to enq_valid: [lmap flop $flops { $flop getName }]"
 }
 close $report

@@ -26,11 +26,14 @@ $(eval $(call view_rules,$(TRIAL_VIEWS),mbr_slice,$(BUILD)/mbr_slice/place/place
 .PHONY: views-trial
 views-trial: $(TRIAL_VIEWS)/mbr_slice.lef $(foreach corner,$(VIEW_CORNERS),$(TRIAL_VIEWS)/mbr_slice_$(corner).lib)
 
-# the top's layout stages read the slice's views at the slow corner
-SLICE_VIEWS ?= $(TRIAL_VIEWS)
-$(BUILD)/mbr_top/%: BLOCK_LEFS = $(SLICE_VIEWS)/mbr_slice.lef
-$(BUILD)/mbr_top/%: BLOCK_LIBS = $(SLICE_VIEWS)/mbr_slice_SS.lib
-$(BUILD)/mbr_top/floorplan/inputs.md5: $(SLICE_VIEWS)/mbr_slice.lef $(SLICE_VIEWS)/mbr_slice_SS.lib
+# the top's layout stages read the routed slice's views at the slow corner, and its GDS
+# goes into the top's
+SLICE_VIEWS ?= $(BUILD)/mbr_slice/views
+BLOCK_LEFS_mbr_top = $(SLICE_VIEWS)/mbr_slice.lef
+BLOCK_LIBS_mbr_top = $(SLICE_VIEWS)/mbr_slice_SS.lib
+BLOCK_GDS_mbr_top = $(BUILD)/mbr_slice/final/final.gds
+$(BUILD)/mbr_top/%: BLOCK_LEFS = $(BLOCK_LEFS_mbr_top)
+$(BUILD)/mbr_top/%: BLOCK_LIBS = $(BLOCK_LIBS_mbr_top)
 
 # bump feed points for the sign-off's power sources, from the floorplan's M9 straps
 $(BUILD)/mbr_top/floorplan/power_sources.toml: $(BUILD)/mbr_top/floorplan/floorplan.odb flow/mbr_top/bumps.tcl flow/mbr_top/settings.tcl
@@ -38,11 +41,16 @@ $(BUILD)/mbr_top/floorplan/power_sources.toml: $(BUILD)/mbr_top/floorplan/floorp
 	  $(OPENROAD) -exit flow/mbr_top/bumps.tcl > $(@D)/bumps.log 2>&1 || (tail -5 $(@D)/bumps.log; exit 1)
 
 # delays, register stages and route lengths between the top and each slice, at placement
-$(BUILD)/mbr_top/place/slice_paths.rpt: $(BUILD)/mbr_top/place/place.odb flow/mbr_top/slice_paths.tcl
-	LEVEL=mbr_top STAGE_IN=$< STAGE_OUT=$(@D) STAGE_SDC=constraints/mbr_top_func.sdc \
-	  $(PNR_RUN) flow/mbr_top/slice_paths.tcl > $(@D)/slice_paths.log 2>&1 || (tail -20 $(@D)/slice_paths.log; exit 1)
-	@cat $@
+# and, on extracted wires, on the finished top
+define slice_path_rules
+$(BUILD)/mbr_top/$(1)/slice_paths.rpt: $(BUILD)/mbr_top/$(1)/$(1).odb flow/mbr_top/slice_paths.tcl
+	LEVEL=mbr_top STAGE_IN=$$< STAGE_OUT=$$(@D) STAGE_SDC=constraints/mbr_top_func.sdc \
+	  $$(PNR_RUN) flow/mbr_top/slice_paths.tcl > $$(@D)/slice_paths.log 2>&1 || (tail -20 $$(@D)/slice_paths.log; exit 1)
+	@cat $$@
+endef
+$(foreach stage,place final,$(eval $(call slice_path_rules,$(stage))))
 
-.PHONY: bumps slice-paths
+.PHONY: bumps slice-paths slice-paths-final
 bumps: $(BUILD)/mbr_top/floorplan/power_sources.toml
 slice-paths: $(BUILD)/mbr_top/place/slice_paths.rpt
+slice-paths-final: $(BUILD)/mbr_top/final/slice_paths.rpt
