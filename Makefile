@@ -63,11 +63,14 @@ $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.md5
 	@grep -E "^(cells|registers|area)" $$(@D)/results.rpt
 endef
 
+# scripts of a level that only report on its databases, which no stage reads
+REPORT_SCRIPTS := flow/mbr_top/slice_paths.tcl flow/mbr_top/bumps.tcl
+
 # a layout stage reads the previous stage's database and is redone when that
 # database, its scripts, the level's settings or the constraints change
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.md5: $(3) $(call block_lefs,$(1)) $(call block_libs,$(1)) FORCE
-	@$(STAMP) $$@ $(3) flow/$(2).tcl $(4) $(FLOW_FILES) $$(wildcard flow/$(1)/*.tcl) \
+	@$(STAMP) $$@ $(3) flow/$(2).tcl $(4) $(FLOW_FILES) $$(filter-out $(REPORT_SCRIPTS),$$(wildcard flow/$(1)/*.tcl)) \
 	  constraints/$(1)_func.sdc $(call flow_sdc,$(1)) $(call block_lefs,$(1)) $(call block_libs,$(1)) "$(THREADS)"
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
@@ -172,28 +175,42 @@ check-floorplan-case: $(BUILD)/mbr_slice/place/place.odb
 ci-flow:
 	$(MAKE) LEVEL=mbr_slice place checks check-floorplan eqcheck
 
-# sign-off of the slice: the timing groups alone between layouts, and the whole run
+# sign-off: the timing groups alone between layouts, and the whole run of each level, the
+# slice first, one at a time; then the project's own checks on what the runs read
 SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
-.PHONY: signoff signoff-timing
-signoff-timing: $(BUILD)/mbr_slice/final/final.gds
-	$(SIGNOFF) run signoff/mbr_slice.toml -j $(THREADS) --only $(SIGNOFF_TIMING) --out $(BUILD)/signoff/mbr_slice_timing
+.PHONY: signoff signoff-timing signoff-levels
+signoff-timing: $(BUILD)/$(LEVEL)/final/final.gds
+	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TIMING) --out $(BUILD)/signoff/$(LEVEL)_timing
 
-signoff: $(BUILD)/mbr_slice/final/final.gds $(BUILD)/mbr_slice/synth/synth.v
-	$(SIGNOFF) run signoff/mbr_slice.toml -j $(THREADS) --out $(BUILD)/signoff/mbr_slice_full
+signoff-levels: all-levels
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	done; exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-levels || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 # continuous integration: the sign-off command's early groups, the slice's flow, and each level's constraints
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_JOBS ?= $(shell nproc)
 
 .PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow check-floorplan-case ci-early
+ci: ci-signoff ci-flow check-floorplan-case own-checks-cases ci-early
 
 ci-signoff:
-	$(SIGNOFF) run signoff/mbr_slice.toml --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_slice
-	$(SIGNOFF) run signoff/mbr_top.toml --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
+	$(SIGNOFF) run signoff/mbr_slice.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_slice
+	$(SIGNOFF) run signoff/mbr_top.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
 
+# the top's early run reads the slice's abstract, so the slice goes on to its views
 ci-early: ci-flow
+	$(MAKE) LEVEL=mbr_slice views
 	$(MAKE) LEVEL=mbr_top synth
 	$(SIGNOFF) run signoff/mbr_slice.toml --early $(BUILD)/mbr_slice/place/place.def --out $(BUILD)/ci/early_mbr_slice
 	$(SIGNOFF) run signoff/mbr_top.toml --early $(BUILD)/mbr_top/synth/synth.v --out $(BUILD)/ci/early_mbr_top

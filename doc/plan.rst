@@ -1028,27 +1028,26 @@ orientations.
 Measured top side
 ~~~~~~~~~~~~~~~~~
 
-The figures below come from the placement of the top with trial slice views,
-commit 7ce4d8e (SS, ideal clock, wires estimated from placement). They rest on
-slice views from a placed slice and on typical-only SRAM models, so they are
-estimates. The issue side includes the setup time of the egress FIFO flop.
+The figures below come from the routed top of commit 9c0a3a1 (SS, ideal
+clock, extracted wires, ``make slice-paths-final``). The SRAMs have
+typical-only timing views, so they are estimates. The issue side includes the
+setup time of the egress register.
 
 ========== ========================== =============================
-Slice      Crossbar to ``enq`` pins   ``iss`` pins to egress FIFO
+Slice      Crossbar to ``enq`` pins   ``iss`` pins to egress
 ========== ========================== =============================
-u_slice0   372 ps                     547 ps
-u_slice1   280 ps                     581 ps
-u_slice2   308 ps                     593 ps
-u_slice3   233 ps                     601 ps
+u_slice0   162 ps                     461 ps
+u_slice1   131 ps                     433 ps
+u_slice2   241 ps                     354 ps
+u_slice3   257 ps                     549 ps
 ========== ========================== =============================
 
-The issue side takes 547 to 601 ps, over its 540 ps share. The cause is the
-write enable of each egress FIFO: it is decoded from ``iss_data[5]`` and fans
-out to the 64 data bits of the entry, so the slice's ``iss_data[5]`` output
-passes through a chain of buffers before the data multiplexers. The fix under
-way in the RTL loads each egress FIFO entry through its own clock gate, which
-takes the decode off the data path. The issue side is measured again after
-that change.
+The issue side of ``u_slice3`` takes 549 ps, 9 ps over its 540 ps share, on
+the path from ``iss_data[5]`` through the write-pointer decode of egress
+FIFO 0. The share is a planning figure with an ideal clock. With the
+propagated clocks of the routed top the same path has 318 ps of slack, and
+the sign-off run of the top meets setup by 44.8 ps over all paths, so the
+budget was left as it is.
 
 Floorplan
 ---------
@@ -1073,7 +1072,7 @@ SRAMs              four ``fakeregfile_128x64``, 8.36 x 33.6 each
 ``u_bst1``         (1.08, 38.88), MY
 ``u_qdat``         (101.466, 4.32), R0
 ``u_qlnk``         (101.466, 38.88), R0
-signal pins        306, on the south edge from x 55.46 to 96.48, M3 and M5
+signal pins        306, on the south edge from x 55.52 to 96.42, M3
 power              M1 and M2 rails, M5 straps (0.12 wide) and M6 straps
                    (0.288 wide) at a 5.4 pitch, the M6 straps as pins
 ================== ============================================================
@@ -1084,8 +1083,10 @@ um2, which is 52% of a 108.756 x 72.36 core (aspect 1.50). Each SRAM column
 holds two macros with a 0.96 gap and is centered in height on a 2.16 step,
 which keeps the SRAM pins on M4 tracks and the macros on row edges. The pin
 window runs from the middle of the south edge to 3 um short of the halo of
-the east column. Its 41 um take about 850 pins on alternating M3 and M5 tracks at a
-48 nm step, so the 306 pins use about a third of it.
+the east column. Its 41 um hold about 570 pins on every other M3 track, so the
+306 pins use a little over half of it. The pins are on M3 alone because a
+copy mirrored in y keeps the tracks of only one vertical layer under its pins:
+the M3 tracks lie at odd and the M5 tracks at even multiples of 6 nm.
 
 Top
 ~~~
