@@ -175,6 +175,17 @@ check-floorplan-case: $(BUILD)/mbr_slice/place/place.odb
 ci-flow:
 	$(MAKE) LEVEL=mbr_slice place checks check-floorplan eqcheck
 
+# the SRAMs' timing views for the sign-off without their power tables, since the
+# specification counts each SRAM at a fixed power, which the sign-off configurations give
+SRAM_VIEWS := $(BUILD)/sram/fakeregfile_128x64.lib $(BUILD)/sram/fakeram_256x64.lib
+
+$(BUILD)/sram/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
+	@mkdir -p $(@D)
+	python3 scripts/sram_views.py $< $@
+
+.PHONY: sram-views
+sram-views: $(SRAM_VIEWS)
+
 # sign-off: the timing groups alone between layouts, and the whole run of each level, the
 # slice first, one at a time; then the project's own checks on what the runs read
 SIGNOFF ?= signoff
@@ -182,10 +193,10 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
 .PHONY: signoff signoff-timing signoff-levels
-signoff-timing: $(BUILD)/$(LEVEL)/final/final.gds
+signoff-timing: $(BUILD)/$(LEVEL)/final/final.gds sram-views
 	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TIMING) --out $(BUILD)/signoff/$(LEVEL)_timing
 
-signoff-levels: all-levels
+signoff-levels: all-levels sram-views
 	@status=0; \
 	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
@@ -204,7 +215,7 @@ CI_JOBS ?= $(shell nproc)
 .PHONY: ci ci-signoff ci-early
 ci: ci-signoff ci-flow check-floorplan-case own-checks-cases ci-early
 
-ci-signoff:
+ci-signoff: sram-views
 	$(SIGNOFF) run signoff/mbr_slice.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_slice
 	$(SIGNOFF) run signoff/mbr_top.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
 

@@ -26,11 +26,13 @@ against = "mean"
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/sram/fakeregfile_128x64.lib", typical = "build/sram/fakeregfile_128x64.lib", fast = "build/sram/fakeregfile_128x64.lib" }
 
 # the top's testbench, which tests the slice where it stands, builds the park SRAMs too
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+lib = { slow = "build/sram/fakeram_256x64.lib", typical = "build/sram/fakeram_256x64.lib", fast = "build/sram/fakeram_256x64.lib" }
 
 [[allow]]
 what = "unread_input"

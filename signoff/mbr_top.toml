@@ -49,10 +49,12 @@ lib = { slow = "build/mbr_slice/views/mbr_slice_SS.lib", typical = "build/mbr_sl
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/macros/fakeram_256x64.v"]
+lib = { slow = "build/sram/fakeram_256x64.lib", typical = "build/sram/fakeram_256x64.lib", fast = "build/sram/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.v"]
+lib = { slow = "build/sram/fakeregfile_128x64.lib", typical = "build/sram/fakeregfile_128x64.lib", fast = "build/sram/fakeregfile_128x64.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
@@ -65,6 +67,35 @@ scheme = "reset"
 from = ["rst_n", "apb_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, released through two-stage synchronizers"
+
+# apb bridge handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge"]
+reason = "request and acknowledge flags of the four-phase handshake, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset.core_ready"]
+reason = "level that tells the bridge the core domain is out of reset, into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_write", "u_apb.request_address", "u_apb.request_wdata"]
+to = ["u_apb.access_write", "u_apb.access_address", "u_apb.access_wdata"]
+reason = "held from the request until the acknowledge returns, and loaded on the synchronized request's rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_apb.apb_prdata"]
+reason = "held while the acknowledge is high, and loaded once the synchronized acknowledge is seen"
+
+# unread inputs
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned and at most 16 bits wide, so the byte offset and the upper write data are not used"
 
 # feed points under the bumps, two on each M9 strap that a 16 um pad covers; written by
 # flow/mbr_top/bumps.tcl ('make bumps', build/mbr_top/floorplan/power_sources.toml) and copied here
