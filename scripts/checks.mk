@@ -6,10 +6,10 @@ CHECKS := $(BUILD)/checks
 SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 export STA
 
-.PHONY: own-checks own-checks-cases xcheck slvt-share scan-shift flat-timing flat-timing-trial flat-timing-trial-top \
+.PHONY: own-checks own-checks-cases xcheck slvt-share scan-shift flat-timing flat-timing-trial flat-timing-trial-top flat-timing-slew-case \
   xcheck-case slvt-share-case scan-shift-case flat-timing-case
 
-own-checks: xcheck slvt-share scan-shift flat-timing
+own-checks: xcheck slvt-share scan-shift flat-timing flat-timing-slew-case
 
 # no control output X or Z after reset, rtl and netlists
 XCHECK := python3 scripts/xcheck.py
@@ -45,7 +45,9 @@ scan-shift:
 	  --chains $(BUILD)/mbr_top/place/scan_chains.txt $(SLICE_CHAINS)
 
 # both levels timed flat, with the parasitics of their sign-off runs
-FLAT_TIMING := python3 scripts/flat_timing.py
+# the specification's clock-pin slew limit, held at the slow and the fast corner as well as
+# at the typical one, where the sign-off command judges it
+FLAT_TIMING := python3 scripts/flat_timing.py --clock-slew-ps 60
 SIGNOFF_OUT := $(BUILD)/signoff
 FLAT_MODES = --sdc func=constraints/$(1)_func.sdc --sdc shift=constraints/$(1)_shift.sdc
 
@@ -86,6 +88,12 @@ expect_fail = mkdir -p $(CHECKS)/cases; \
   else echo "$(2): failed, but not on its fault"; exit 1; fi
 
 own-checks-cases: xcheck-case slvt-share-case scan-shift-case flat-timing-case
+
+# the slice alone from its sign-off run, held to a clock-pin slew that no tree meets
+flat-timing-slew-case:
+	@$(call expect_fail,python3 scripts/flat_timing.py --clock-slew-ps 20 --top mbr_slice --out $(CHECKS)/cases/flat_timing_slew \
+	  $(call FLAT_MODES,mbr_slice) --netlist $(SIGNOFF_OUT)/mbr_slice/layout/final.v \
+	  --spef SS=$(SIGNOFF_OUT)/mbr_slice/parasitics/SS.spef --spef FF=$(SIGNOFF_OUT)/mbr_slice/parasitics/FF.spef,flat_timing_slew,above 20 ps)
 
 xcheck-case:
 	@$(call expect_fail,$(XCHECK) --level mbr_slice --out $(CHECKS)/cases/xcheck \

@@ -58,6 +58,8 @@ def main():
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
     parser.add_argument("--out", required=True)
     parser.add_argument("--estimated", action="store_true", help="accept parasitics that were not extracted")
+    parser.add_argument("--clock-slew-ps", type=float, required=True,
+                        help="largest slew at a register or macro clock pin, at every corner")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1500)
     args = parser.parse_args()
@@ -86,11 +88,11 @@ def main():
     nets = {}
     for file in {*spefs.values(), *block_spefs.values()}:
         text = Path(file).read_text(errors="replace")
-        program = re.search(r'^\*PROGRAM\s+"([^"]*)"', text, re.M)
+        estimated = text.startswith("// parasitics estimated from placement")
         nets[file] = len(re.findall(r"^\*D_NET ", text, re.M))
         if nets[file] == 0:
             verdict(False, f"{file} holds no net")
-        if not args.estimated and program and program[1] == "OpenROAD":
+        if not args.estimated and estimated:
             verdict(False, f"{file} holds estimated parasitics, which only a trial run with --estimated accepts")
     instances = block_instances(args.netlist, blocks)
     if blocks and not instances:
@@ -149,6 +151,15 @@ def main():
                 worst[kind] = (slack, where)
             if slack < 0:
                 failures.append(f"{where}: {kind} slack {slack:.4f} ps (see {folder / (kind + '.rpt')})")
+
+        found = re.search(rf"^FLAT clock_slew {mode} {corner} (\d+) pins worst (-?[\d.]+) at (\S+)\s*$", text, re.M)
+        if not found or int(found[1]) == 0:
+            failures.append(f"{where}: no clock pin slew (no register clock pin found, or an unread report)")
+            continue
+        slew = float(found[2])
+        print(f"  clock slew {mode:6} {corner}  {slew:8.1f} ps at {found[3]} ({found[1]} pins)")
+        if slew > args.clock_slew_ps:
+            failures.append(f"{where}: clock pin slew {slew:.1f} ps at {found[3]}, above {args.clock_slew_ps:g} ps")
 
     for failure in failures:
         print(f"  {failure}")

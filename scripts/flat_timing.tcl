@@ -69,3 +69,15 @@ with_output_to_variable setup { report_worst_slack -max -digits 4 }
 with_output_to_variable hold { report_worst_slack -min -digits 4 }
 puts "FLAT setup $mode $corner [string trim $setup]"
 puts "FLAT hold $mode $corner [string trim $hold]"
+
+# clock-pin slew at the registers and macros of every level
+set worst_slew -1.0
+set worst_pin none
+foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_pin [get_full_name $pin]
+    }
+}
+puts "FLAT clock_slew $mode $corner [llength [all_registers -clock_pins]] pins worst $worst_slew at $worst_pin"
