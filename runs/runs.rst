@@ -15,7 +15,9 @@ slice synthesis, W = 16       580e5c8   synthesis  --        --       --        
 slice placement, W = 32       51ea511   placement  +55.1     0        -4.2      0          --        4,688 cells  slice_place_w32.rst
 top placement, trial views    7ce4d8e   placement  +43.8     0        +22.2     59 tracks  --        9,149 cells  top_place_trial.rst
 slice sign-off 1              e4fca8e   sign-off   +36.0     0        +14.3     0          0         3,212 cells  mbr_slice_signoff_1.rst
-slice grid for IR drop        60c347c sign-off   +40.2*    0        +14.8*    0          0         3,212 cells  mbr_slice_ir.rst
+slice grid for IR drop        60c347c   sign-off   +40.2*    0        +14.8*    0          0         3,212 cells  mbr_slice_ir.rst
+slice sign-off 2, pins on M3  9c0a3a1   sign-off   +35.1     0        +14.8     0          0         3,216        mbr_slice_signoff_2.rst
+top sign-off 1                9c0a3a1   sign-off   +44.8     0        +12.8     0          0         53,968 cells mbr_top_signoff_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
 
 Figures marked * are the flow's own final report, where the sign-off run
