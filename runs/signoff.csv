@@ -4,15 +4,33 @@ mbr_slice,bench_latency_slice0,9
 mbr_slice,bench_latency_slice1,9
 mbr_slice,bench_latency_slice2,9
 mbr_slice,bench_latency_slice3,9
-mbr_slice,cell_area_um2,3212.41
+mbr_slice,cell_area_um2,3215.75
 mbr_slice,core_area_um2,7869.58
 mbr_slice,die_area_um2,8265.46
 mbr_slice,excepted_endpoints,0
 mbr_slice,exceptions,4
-mbr_slice,hold_slack_ns,0.014308
+mbr_slice,hold_slack_ns,0.014825
 mbr_slice,period_ns,1.111
-mbr_slice,power_mw,33.4155
-mbr_slice,setup_slack_ns,0.035996
+mbr_slice,power_mw,13.4064
+mbr_slice,setup_slack_ns,0.035083
 mbr_slice,synth_cells,19194
 mbr_slice,timed_endpoints,16052
-mbr_slice,wire_length_um,123302
+mbr_slice,wire_length_um,122840
+mbr_top,bench_issue_per_kcycle,1999
+mbr_top,bench_latency_slice0,9
+mbr_top,bench_latency_slice1,9
+mbr_top,bench_latency_slice2,9
+mbr_top,bench_latency_slice3,9
+mbr_top,cell_area_um2,7957.76
+mbr_top,core_area_um2,57310.1
+mbr_top,die_area_um2,58349.2
+mbr_top,excepted_endpoints,260
+mbr_top,exceptions,16
+mbr_top,hold_slack_ns,0.012127
+mbr_top,max_delays_ns,11.111
+mbr_top,period_ns,1.111
+mbr_top,power_mw,68.392
+mbr_top,setup_slack_ns,0.037685
+mbr_top,synth_cells,43337
+mbr_top,timed_endpoints,37694
+mbr_top,wire_length_um,492517
