@@ -197,8 +197,8 @@ the south SRAM group, and a VDD bump (y 198.66) and a VSS bump (y 223.66) over
 the north one. The M9 straps are placed with a VSS strap 2.5 west and a VDD
 strap 2.5 east of each bump column, so that every pad lies over two straps of
 its own net, the outer one in part. The IR drop model feeds each pad at points
-every 4 along those straps. No static IR drop run of the top has been made
-yet.
+every 4 along those straps. The sign-off's static IR drop of the top was
+1.56% in its third run (runs/signoff_3.rst), against the top's 1.6% share.
 
 Paths between ingress, slices and issue pins
 --------------------------------------------

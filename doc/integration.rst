@@ -125,9 +125,9 @@ in *Floorplan of the memory bandwidth regulator*, section Power grid and
 bumps. The arrays are centered on the channel and the band, so a VDD and a
 VSS bump stand over each group of slice SRAMs. The static IR drop limit per
 rail is split between the top and the slice as given in *Specification of
-the memory bandwidth regulator*, section Power and IR drop. No static IR drop
-run has been made yet at either level, so the split is not yet shown to
-hold.
+the memory bandwidth regulator*, section Power and IR drop. The third
+sign-off runs measured 0.25% in the slice and 1.56% at the top, each within
+its share, with each SRAM counted at 2 mW.
 
 The monitor site holds no cells of the block and no shapes on M1 to M7, and
 the chip places its process and thermal monitor there.
@@ -139,9 +139,9 @@ The top is built with the slice as a hard macro, read through two views: an
 abstract (LEF) with the slice's outline, pins and obstructions, and a timing
 model (Liberty) for each corner (SS, TT and FF). The views are written from
 the slice's final database, with extracted parasitics and the slice's clock
-tree. Until the slice is routed, trial views are written from the placed
-slice, with parasitics estimated from placement and an ideal clock, and the
-top's floorplan and placement figures rest on those. The SRAM models are
+tree. Trial views of the placed slice, with parasitics estimated from
+placement and an ideal clock, served the top's first floorplan only
+(``make views-trial``). The SRAM models are
 typical only, so every timing view is an estimate and the SRAM cells carry a
 10% derate in each direction.
 
