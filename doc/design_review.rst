@@ -108,7 +108,9 @@ floorplan is changed.
      - Each bump is modeled as its pad's footprint on the M9 straps, a VDD and
        a VSS bump stand over each channel's group of four slice SRAMs, and
        the split is 1.6% for the top and 0.4% for the slice.
-     - first static IR run of each level (pending)
+     - static IR runs of both levels: slice 0.25% and top 1.56% in the
+       third sign-off runs (runs/signoff_3.rst), the slice's first in
+       runs/mbr_slice_ir.rst
    * - DR-9
      - A near-square die forces a band of at least 84 um. At 102 um the top's
        content filled about a quarter of the band, and nothing stood east of
@@ -190,18 +192,19 @@ floorplan is changed.
      - serious
      - A head follows the other port's head only when that head is the only
        older request of its instance in the other buffer.
-     - message model
+     - message model, ``test=order`` (the follow case at several gaps)
    * - M-2
      - Message model counterexample. A new request that tests its park queue
        after the cycle's releases is admitted ahead of the request released
        on lane 1.
      - serious
      - The park test uses the queue's count at the start of the cycle.
-     - message model
+     - message model, ``test=order`` (a refill around the release's cycle)
    * - M-3
      - Pipeline model counterexample with a one-bit generation per entry: the
        history of DR2-1, in which a stale link passes the check and a request
        issues twice.
      - serious
      - Successor-valid flops, as for DR2-1.
-     - pipeline model, and its generation variant, which must fail
+     - pipeline model, and its generation variant, which must fail;
+       ``test=order`` (an entry reused twice across the halves)

@@ -18,9 +18,10 @@ slice sign-off 1              e4fca8e   sign-off   +36.0     0        +14.3     
 slice grid for IR drop        60c347c   sign-off   +40.2*    0        +14.8*    0          0         3,212 cells  mbr_slice_ir.rst
 slice sign-off 2, pins on M3  9c0a3a1   sign-off   +35.1     0        +14.8     0          0         3,216        mbr_slice_signoff_2.rst
 top sign-off 1                9c0a3a1   sign-off   +44.8     0        +12.8     0          0         53,968 cells mbr_top_signoff_1.rst
-slice sign-off 3              6f9a1ae   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_3.rst
-top sign-off 3                6f9a1ae   sign-off   +37.7     0        +12.1     0          0         7,958        signoff_3.rst
-flat timing, both levels      6f9a1ae   sign-off   +13.2     0        +12.1     --         --        --           signoff_3.rst
+slice sign-off 3              1edb697   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_3.rst
+top sign-off 3                1edb697   sign-off   +37.7     0        +12.1     0          0         7,958        signoff_3.rst
+flat timing, both levels      1edb697   sign-off   +13.2     0        +12.1     --         --        --           signoff_3.rst
+own checks 1                  1edb697   own checks +13.2     0        +12.1     --         --        --           own_checks_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
 
 Figures marked * are the flow's own final report, where the sign-off run

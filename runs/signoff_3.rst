@@ -1,10 +1,11 @@
 Third sign-off of both levels, and flat timing
 ==============================================
 
-Both levels were signed off whole with ``--record`` on the testbench of commit
-6f9a1ae, the RTL frozen at commit 21cbfb2 and the configurations of commit
-813f660: the slice first (``signoff run signoff/mbr_slice.toml -j 8 --record``),
-then the top (``-j 6``). The flat timing ran after them on their netlists and
+Both levels were signed off whole with ``--record`` on the tree of commit
+1edb697, which holds the testbench of commit 6f9a1ae, the RTL frozen at
+commit 21cbfb2 and the configurations of commit 813f660. The slice ran first
+(``signoff run signoff/mbr_slice.toml -j 8 --record``), then the top
+(``-j 6``). The flat timing ran after them on their netlists and
 parasitics (``make flat-timing``).
 
 The slice is open only on its mutant check, 25 of 30 in the draw ``all``
@@ -73,3 +74,7 @@ second top run's in runs/reports/mbr_top_signoff_2.txt.
 .. figure:: images/mbr_top_route.png
 
    Routed top, drawn by ``flow/image.tcl`` from the route DEF.
+
+.. figure:: images/mbr_slice_route_m3.png
+
+   Routed slice, drawn by ``flow/image.tcl`` from the route DEF.
