@@ -22,6 +22,9 @@ slice sign-off 3              1edb697   sign-off   +35.1     0        +14.8     
 top sign-off 3                1edb697   sign-off   +37.7     0        +12.1     0          0         7,958        signoff_3.rst
 flat timing, both levels      1edb697   sign-off   +13.2     0        +12.1     --         --        --           signoff_3.rst
 own checks 1                  1edb697   own checks +13.2     0        +12.1     --         --        --           own_checks_1.rst
+slice sign-off 4              84172ef   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_4.rst
+top sign-off 4                84172ef   sign-off   +37.7     0        +12.1     0          0         7,958        signoff_4.rst
+own checks 2                  84172ef   own checks +13.2     0        +12.1     --         --        --           own_checks_2.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
 
 Figures marked * are the flow's own final report, where the sign-off run
