@@ -32,6 +32,14 @@ mutant   19/18 18/17 17/16 16/15 15/14 14/14 14/14 9/9 9/9 9/9
 Seeds 2 to 9 gave the same outcome on both. ``test=rowrun`` grew from 18,345
 to 19,659 edges (1.22 s in the sign-off's bench).
 
+The case has known limits. It runs on half 1 of slice 2 only, so the same
+fault in half 0 would pass it. It relies on the reopened half issuing one
+request per edge, which the controller's depth of 4 and a fixed credit delay
+of 2 edges give, and it checks that only through the outcome of the sweep.
+The sweep from -7 to 2 leaves six rounds ahead of the boundary and two after
+it, and the hit counts of the two banks end at 9 of the batch limit of 15. It
+classes each round as late or at 9 edges, and does not check how late.
+
 =========================== ============= =============
 Figure                      Slice         Top
 =========================== ============= =============
