@@ -109,7 +109,8 @@ floorplan is changed.
        a VSS bump stand over each channel's group of four slice SRAMs, and
        the split is 1.6% for the top and 0.4% for the slice.
      - static IR runs of both levels: slice 0.25% and top 1.56% in the
-       third sign-off runs (runs/signoff_3.rst), the slice's first in
+       third and fourth sign-off runs (runs/signoff_3.rst,
+       runs/signoff_4.rst), the slice's first in
        runs/mbr_slice_ir.rst
    * - DR-9
      - A near-square die forces a band of at least 84 um. At 102 um the top's

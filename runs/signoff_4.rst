@@ -14,6 +14,15 @@ its mutant check, 25 of 30 in the draw ``all``. The new case catches survivor
 stands at 26 of 30. With the slice passing, the top's ``levels`` check passes
 too.
 
+=============================== ==================== ====================
+Check                           Sign-off 3 (1edb697) Sign-off 4 (84172ef)
+=============================== ==================== ====================
+slice mutants, draw ``all``     25 of 30, 83.3%      26 of 30, 86.7%
+slice verdict                   OPEN (mutants)       PASS, 27 checks
+top ``levels``                  fail (slice OPEN)    pass
+top verdict                     OPEN (levels)        PASS, 29 checks
+=============================== ==================== ====================
+
 The case sweeps two row hits to empty queues of half 1 of slice 2, accepted
 two edges apart, over ten offsets from the reopening of a half full of
 misses. By the fill order of the window (*Specification of the memory
