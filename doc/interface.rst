@@ -94,12 +94,13 @@ different cycles, the earlier one is older, whatever its port.
 ``i``. The L2 must stop within 8 cycles of the edge at which it samples the
 bit high; up to 16 requests of that instance may still arrive. The bit is a
 register loaded from the count of the park queue of instance ``i``. It rises at
-the edge after the one at which the queue has 20 free entries or fewer, and
-falls at the edge after the one at which it has 32 or more. Because of that
-edge, up to two requests of the instance can find the queue full at an L2
-reaction of 8 cycles. They wait at the head of their ingress buffer until a
-release frees an entry, and ready falls on their port meanwhile. An L2 that
-stops within 7 cycles never fills the queue.
+the edge at which the queue holds 8 entries or more, and falls at the edge at
+which it holds 6 or fewer. At an L2 reaction of 8 cycles the queue holds at
+most 30 of its 64 entries, so it never fills for a requester that obeys the
+bit. Ready can still fall for a few cycles while the park write buffer is
+full during a spill into the park SRAMs. A requester that ignores the bit fills the queue, and its
+further requests of the instance wait at the head of their ingress buffer
+until a release frees an entry, with ready low on their port meanwhile.
 
 Issue ports
 -----------

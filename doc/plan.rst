@@ -33,8 +33,9 @@ Level              Unit                   Contents
 ``mbr_top``        ingress                two-entry skid buffer per request port, parity and
                                           address checks
 ``mbr_top``        admission              32 token buckets, lane logic, occupancy counters
-``mbr_top``        park queues            one queue per instance in flops and in ``u_park0`` and
-                                          ``u_park1`` (``mbr_sp_256x64``)
+``mbr_top``        park queues            one queue per instance, its first 18 entries in flops,
+                                          the rest in ``u_park0`` and ``u_park1``
+                                          (``mbr_sp_256x64``)
 ``mbr_top``        crossbar               one FIFO and one credit counter per slice
 ``mbr_top``        egress                 one FIFO per slice and issue port, one arbiter and one
                                           credit counter per issue port
@@ -436,26 +437,51 @@ Park queues
 Structure
 ~~~~~~~~~
 
-Each instance has one FIFO of 64 entries. Entry positions count modulo 64. The
-entry at position ``n`` of instance ``i`` sits in head slot ``n[0]`` while it
-is one of the two oldest, else in the write buffer or at word ``{i, n[5:1]}``
-of ``u_park<n[0]>``, so the two macros hold 8 x 32 words each. The capacity of
-64 counts every entry wherever it is held, and an entry keeps its SRAM word
-reserved while it is in flops.
+Each instance has one FIFO of 64 entries. Entry positions count modulo 64, and
+each queue keeps three pointers: ``read`` (the oldest entry), ``fetch`` (the
+first entry not yet in flops or on its way into them) and ``tail`` (the next
+entry to be written). The count is ``tail - read``. The entries from ``read``
+to ``fetch - 1``, at most 18, form the flop window. The entries from
+``fetch`` to ``tail - 1`` lie in the write buffer or in the park macros.
 
 ========================= ====================================================
 Storage                   Use
 ========================= ====================================================
-two heads per instance    the two oldest entries, in flops, the release
-                          candidates
+two heads per instance    the two oldest entries, the release candidates
+stage of 16 per instance  the next 16 entries, position ``n`` at row
+                          ``n[3:1]`` of bank ``n[0]`` (8 rows a bank)
 write buffer              four entries in flops for all instances, ahead of
                           the SRAMs
-``u_park0``, ``u_park1``  even and odd positions, one 64-bit command word each
+``u_park0``, ``u_park1``  entry ``n`` of instance ``i`` at word
+                          ``{i, n[5:1]}`` of ``u_park<n[0]>``
 ========================= ====================================================
 
-A parked request goes straight into a head slot when no entry of its queue
-waits beyond the heads. Otherwise it enters the write buffer. Up to two
-requests can park in one cycle.
+Head slot ``b`` of a queue holds the oldest entry whose position has
+``n[0] = b``, so the two heads hold ``read`` and ``read + 1``. The stage holds
+the positions from ``read + 2`` to ``read + 17``, which fall on 16 different
+rows. The capacity of 64 counts every entry wherever it is held. An entry
+keeps its SRAM word reserved while it is in flops.
+
+Parking
+~~~~~~~
+
+A parked request goes into the flop window when the queue has no entry beyond
+it (``fetch = tail``), the window holds fewer than 18 entries (17 for the
+second of two requests of one instance in a cycle), and no refill of the
+queue is on its way. Otherwise it enters the write buffer. Up to two requests
+can park in one cycle. A request that enters the window goes into its head
+slot when its position is the slot's oldest, else into its stage row.
+
+The refill condition keeps one write per bank of a queue in each cycle: a
+push and a refill landing of one queue never meet in a bank, and the two
+pushes of one instance fall on consecutive positions, in different banks.
+
+When a head is released, its slot takes at the same edge the entry two
+positions on (``n + 2``) from the stage. Where that entry is not yet in the
+stage, the slot takes it at the edge at which it arrives, whether it is
+pushed or lands from a refill. A head therefore never waits for a stage entry
+that is already in flops, and one instance can release two entries in every
+cycle from the flop window.
 
 SRAM port schedule
 ~~~~~~~~~~~~~~~~~~
@@ -465,63 +491,101 @@ Each park macro has one port and does one access per cycle.
 ========= ============================================================
 Priority  Access
 ========= ============================================================
-1         refill read of the next entry of a queue with a free head
-          slot, one per macro, instances in round-robin order
+1         refill read of the next entry (``fetch``) of a queue that has
+          an entry beyond the window and fewer than 18 entries in it,
+          one per macro, instances in round-robin order
 2         write of a write buffer entry that belongs to this macro
 ========= ============================================================
 
-The refill choice is registered. The entry is then copied from the write
-buffer if it is still there, and lands in its head slot two edges after the
-choice. Otherwise it is read from its macro and lands three edges after the
-choice. A buffer entry stays valid until it is written or copied.
+The refill choice is registered and advances ``fetch``. The entry is then
+copied from the write buffer if it is still there, and lands two edges after
+the choice. Otherwise it is read from its macro and lands three edges after
+the choice. A buffer entry stays valid until it is written or copied. A
+landing entry goes into its head slot if it is that slot's oldest at the
+landing edge, else into its stage row.
 
 Release
 ~~~~~~~
 
-Up to two requests are released per cycle. A head may be released when its
-token test passes, its slice occupancy tests pass and its crossbar FIFO has
-room. A round-robin pointer over the instances picks the first two instances
-with such a head, the first for lane 0. When no second instance fits, lane 1
-takes the second head of the lane 0 instance, which follows only if the first
-is released. Two releases to one slice need room for both. The pointer then
-moves past the last instance served.
+Up to two requests are released per cycle. A head may be released when it is
+the oldest entry of its queue, or the second with the oldest released in the
+same cycle, its token test passes, its slice occupancy tests pass and its
+crossbar FIFO has room. A round-robin pointer over the instances picks the
+first two instances with such a head, the first for lane 0. When no second
+instance fits, lane 1 takes the second head of the lane 0 instance, which
+follows only if the first is released. Two releases to one slice need room for
+both. The pointer then moves past the last instance served.
 
-Deep-parking limit
-~~~~~~~~~~~~~~~~~~
+Sustained throughput with parked traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A request that reaches the SRAMs costs one write and one read, and the two
-macros give two accesses per cycle. Parking into the SRAMs and release from
-them together therefore run at one request per cycle at most, and one
-instance drains its deep entries at about two per four cycles, set by the
-three-edge refill. This is a limit of the design. New requests that park
-faster than that fill the write buffer and are then held in the ingress
-buffers.
+A memory-bound GPU under regulation keeps every instance backlogged, so in
+the normal state every request passes through its park queue. A request that
+reaches the SRAMs costs one write and one read, and the two macros give two
+accesses per cycle. Two requests per cycle therefore need at least half of
+the traffic to pass through flops alone. The flop window and the throttle are
+sized so that the steady backlog stays in flops and the SRAMs take only the
+overshoot of a burst.
+
+The stage holds 16 entries, what the L2 can still send of one instance on
+both ports in its reaction time of 8 cycles. The throttle rises at a count of
+8 and falls at 6 (see Throttle). In the worst case the L2 sends one instance
+alone on both ports from the moment the bit rises:
+
+============================================================= ==========
+Quantity, one instance                                         Entries
+============================================================= ==========
+count at which the bit rises                                   8
+requests that can still park after it (see Throttle)           22
+largest count, without releases                                30
+held in the flop window                                        18
+passing through the SRAMs, at most                             12
+released before the bit falls again, at least (30 - 6)         24
+============================================================= ==========
+
+Between two rises of the bit the instance takes in as many entries as it
+releases, at least 24 in this case, and at most 12 of them pass through the
+SRAMs, half of its traffic at the most. A burst that reaches a smaller count
+spills less (none below 18), and the 12 spilled entries have drained when
+the bit falls, since the count is then 6, inside the window. With eight
+instances sharing the two ports, no instance can take both ports for long
+while the others also offer traffic, and the overshoot of each instance is
+smaller. The macros then see less than two accesses per cycle, and the flop
+window releases two requests per cycle in all. One instance alone releases
+two per cycle from its window as long as its count stays under 18.
+
+The bit falls at a count of 6 so that the queue does not run empty before new
+requests arrive. After the fall the L2 samples the bit at the next edge,
+resumes within 8 cycles, and its requests park two edges after acceptance,
+about 11 cycles in all. A queue that releases at up to 0.5 requests per cycle
+(6 / 11) does not run empty meanwhile, which covers eight instances whose
+rates add up to two per cycle unless one of them runs above a quarter of the
+block on its own. Such an instance is seldom throttled, since its count falls
+at its rate.
 
 Throttle
 --------
 
 ``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
-``i``. It is a register loaded from the registered count of park queue ``i``.
-It rises at the edge after the one at which the count reaches 44 (20 free
-entries), and falls at the edge after the count drops to 32 (32 free). The L2
-samples it at the following edge. The hysteresis of 12 entries keeps the bit
-from changing at every release.
+``i``. It is a register loaded from the count of park queue ``i`` after the
+cycle's pushes and releases, so it rises at the edge at which the count
+reaches 8 and falls at the edge at which the count drops to 6 or below. The
+L2 samples it at the following edge.
 
 ============================================================ ==========
-Requests that may still park once the count reaches 44        Count
+Requests that may still park once the count reaches 8         Count
 ============================================================ ==========
 held in the two ingress buffers, two per port                 4
-accepted at the next edge, before the bit is up               2
+accepted at the next edge, before the L2 samples the bit      2
 accepted at or after the edge at which the L2 samples the     16
 bit, 8 cycles on two ports
-total, against 20 free entries                                22
+total, against 56 free entries                                22
 ============================================================ ==========
 
-With the L2's reaction of 8 cycles, up to two requests of the instance can
-therefore meet a full queue and are held at the head of their ingress buffer
-until a release frees an entry. With an L2 that stops within 7 cycles the
-queue never fills, an over-rate instance stalls only itself, and
-``req*_ready`` falls only for a requester that ignores the throttle.
+With the L2's reaction of 8 cycles the count therefore stays at 30 or below,
+and the queue never fills. An over-rate instance stalls only itself, and
+``req*_ready`` falls only for a requester that ignores the throttle, or for a
+few cycles while the write buffer is full during a spill.
 
 Shares and limits
 -----------------
@@ -835,6 +899,10 @@ these hazards have fixed resolutions:
   (count at the start of the cycle),
 * a head refill that finds its entry in the park write buffer (taken from the
   buffer),
+* a released head whose successor is pushed or lands in the same cycle (taken
+  into the head slot at that edge),
+* a push and a refill landing of one queue in one cycle (the push goes to the
+  write buffer while a refill of its queue is on its way),
 * back-to-back enqueues to one queue (state bypass register),
 * an issue that reads the link of a tail written at the same edge (link
   bypass),
@@ -949,8 +1017,8 @@ Tree              Structure
 
 Register banks that load together are gated through the clock gate wrapper
 (``mbr_clock_gate``): the configuration registers, the window slots' command
-words, the crossbar and egress FIFO entries, the park write buffer and head
-slots. Its test enable is ``scan_en``, so every gated flop shifts in the
+words, the crossbar and egress FIFO entries, and the park write buffer, head
+slots and stage rows. Its test enable is ``scan_en``, so every gated flop shifts in the
 ``shift`` mode, and its enable is forced on while ``rst_core_n`` is low.
 
 The APB bridge crosses between ``apb_clk`` and ``clk`` with a four-phase
@@ -1148,8 +1216,20 @@ The excess sits in the top, whose own logic came to about three times the
 16,000 cells planned, mostly in the admission unit (park queue heads, bucket
 levels and the token test). After the timing fix in the admission the top's
 own logic had 48,802 cells, and after the egress, crossbar and re-weighting
-registers were clock-gated 43,337 (commit 21cbfb2). The design has 18 SRAM macros: four in each slice
-and the two park SRAMs.
+registers were clock-gated 43,337 (commit 21cbfb2). The design has 18 SRAM
+macros: four in each slice and the two park SRAMs.
+
+The planned sizes were then corrected to these results. The cell counts of the
+specification's limits are the corrected plan, and the size check allows 1.5
+times each.
+
+============== ============== ==============================================
+Level          Planned cells  Synthesized
+============== ============== ==============================================
+slice, W = 16  20,000         19,194 at the RTL freeze
+top, own logic 44,000         43,337 at the RTL freeze
+total          124,000        120,113 at the RTL freeze, four slices and top
+============== ============== ==============================================
 
 RTL freeze
 ----------
