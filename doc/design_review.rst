@@ -10,6 +10,13 @@ simulated or run by the reviewers. The fixes are part of *Specification of the
 memory bandwidth regulator*, and the last column names the testbench run,
 model or flow run that checks each of them.
 
+A third round (DR3-1 to DR3-12) reviewed the redesign of the park queues
+before its RTL. A reviewer who had no part in it read the statement of work
+and the revised specification, worked cases through the park, release and
+throttle path, and checked some of them on a cycle model of the
+specification. The model was the reviewer's own and is not part of the
+project.
+
 A serious fault loses, duplicates or reorders requests, starves a port or an
 instance, or misses a target of the statement of work. A medium fault costs
 throughput in a case outside the targets, or makes a flow step fail until the
@@ -171,11 +178,11 @@ floorplan is changed.
        single-port macros, so eight instances with deep backlogs also drain at
        one per cycle in all.
      - medium
-     - Partly fixed. Two releases per cycle may come from one instance, from
-       its two heads in order, the older on lane 0. The SRAM path stays at
-       one request per cycle and is stated as the deep-parking limit. The
-       case of eight instances with backlogs in the SRAMs remains open.
-     - ``test=park``, message model
+     - Fixed in two steps. Two releases per cycle may come from one instance,
+       from its two heads in order, the older on lane 0. Later each queue got
+       a 16-entry flop stage behind its heads and a throttle at 8 and 6, so
+       that the steady backlog stays out of the SRAMs (DR3 below).
+     - ``test=park``, ``test=parked``, message model
    * - DR2-5
      - A release takes precedence over new traffic for its lane. While parked
        backlogs are released on both lanes in every cycle, both ports keep
@@ -209,3 +216,101 @@ floorplan is changed.
      - Successor-valid flops, as for DR2-1.
      - pipeline model, and its generation variant, which must fail;
        ``test=order`` (an entry reused twice across the halves)
+   * - DR3-1
+     - Instances B, C and D send all their traffic to slice 0 and stay
+       backlogged. Each cycle a release takes the one free entry of slice 0's
+       crossbar FIFO. Port 0's head, a request of instance A with tokens and
+       an empty queue, is held on FIFO room in every cycle, which is not a
+       lost lane, so the port is never owed, and every request behind it on
+       port 0 waits too.
+     - serious
+     - A request that would be admitted but loses its lane, its FIFO room or
+       a slice limit to a release parks instead of waiting. The owed mark
+       stays for a request that cannot park.
+     - ``test=starve``, ``test=parked``, message model
+   * - DR3-2
+     - Every held request costs a port cycle, and with token rates from 0.10
+       to 0.40 per cycle the reviewer's model gave 1.70 to 1.72 requests per
+       cycle with the hold rule, 2.00 with parking.
+     - serious
+     - As for DR3-1.
+     - ``test=parked``
+   * - DR3-3
+     - Seven instances hold 30 entries each after an issue-credit stall, and
+       releases resume. Both macros carry refill reads in every cycle, the
+       write buffer stays full, and ready is low on both ports for 24 cycles
+       for an eighth instance that obeys its throttle.
+     - medium
+     - A macro gives up its refill while the write buffer holds three entries
+       or more and one of them belongs to it.
+     - ``test=parkflow`` (spill and return)
+   * - DR3-4
+     - The specification said ready falls only for a requester that ignores
+       the throttle, while lost lanes, a full crossbar FIFO and the write
+       buffer also drop it.
+     - medium
+     - The interface lists every cause of ready low for a requester that obeys
+       the throttle. Losing to a release now parks (DR3-1).
+     - ``test=parked`` (ready checks of the testbench)
+   * - DR3-5
+     - An instance at one request per cycle sees its bit fall at a count of 6
+       (or 5, with two releases in the cycle) and runs empty about 6 cycles
+       before the L2's requests reach it again, losing those releases.
+     - medium
+     - None in the RTL. The specification states the limit (rates above 5 / 11
+       per cycle) and the corrected figure, and the sustained test keeps every
+       rate below it.
+     - ``test=parked`` (rates within the limit)
+   * - DR3-6
+     - Equal rates of 0.25 with a round-robin L2 never park a request, and
+       offering each instance faster than its rate is impossible when the
+       rates add up to the ports' capacity, so the sustained test was not
+       defined.
+     - medium
+     - The specification defines the test: rates that add up to two per cycle,
+       none above 0.45, each instance offered on both ports faster than its
+       rate, an L2 that obeys the throttle, a window of 8,000 cycles from the
+       first cycle in which every queue holds a request.
+     - ``test=parked``
+   * - DR3-7
+     - The message model still had two flop heads and one-cycle macro
+       reads, so the stage, the landing rules and the push rule were not
+       model-checked.
+     - medium
+     - The message model was extended to the new storage.
+     - message model
+   * - DR3-8
+     - Two pushes can take the count from 7 to 9, so the bit can rise at 9,
+       the peak is 31 and 13 entries spill, not 12.
+     - minor
+     - The figures were corrected (13 of 25, 52% for that instance).
+     - ``test=parkflow``
+   * - DR3-9
+     - The throttle's reaction rule was ambiguous for a testbench (which edge
+       counts, when the L2 may resume).
+     - minor
+     - The interface states it: after sampling the bit high at edge x the L2
+       offers no request of the instance after edge x + 8, and may resume once
+       it samples the bit low.
+     - ``test=throttle``, ``test=parked``
+   * - DR3-10
+     - The value of ``req_throttle`` during a core reset was not given.
+     - minor
+     - It is 0 during a core reset, as the testbench checks.
+     - the testbench's reset checks
+   * - DR3-11
+     - Question: if the owed mark stays with a port after its request parks,
+       could the port's next head pass an older request of its instance on
+       the other port?
+     - none
+     - No. A younger head of an instance is ready only when the older one is
+       ready (follow rule), and a head that parks clears its port's mark.
+     - ``test=order``, message model
+   * - DR3-12
+     - Question: in which cycle does a refill use the macro, and does a copy
+       from the write buffer leave the macro free?
+     - none
+     - The specification states it: the macro is used in the cycle after the
+       choice, a copy leaves it free for a write, and both kinds land three
+       edges after the choice.
+     - message model

@@ -91,16 +91,29 @@ Port 0 is older than port 1 in the same cycle. Of two requests accepted in
 different cycles, the earlier one is older, whatever its port.
 
 ``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
-``i``. The L2 must stop within 8 cycles of the edge at which it samples the
-bit high; up to 16 requests of that instance may still arrive. The bit is a
-register loaded from the count of the park queue of instance ``i``. It rises at
-the edge at which the queue holds 8 entries or more, and falls at the edge at
-which it holds 6 or fewer. At an L2 reaction of 8 cycles the queue holds at
-most 30 of its 64 entries, so it never fills for a requester that obeys the
-bit. Ready can still fall for a few cycles while the park write buffer is
-full during a spill into the park SRAMs. A requester that ignores the bit fills the queue, and its
-further requests of the instance wait at the head of their ingress buffer
-until a release frees an entry, with ready low on their port meanwhile.
+``i``. The bit is a register loaded from the count of the park queue of
+instance ``i``. It rises at the edge at which the queue holds 8 entries or
+more, and falls at the edge at which it holds 6 or fewer. It is 0 during a
+core reset. An L2 that samples the bit high at edge ``x`` must offer no
+request of the instance after edge ``x + 8``, and may offer again once it
+samples the bit low. Up to 16 requests of the instance can therefore be
+accepted after the edge at which the L2 samples the bit, and the queue holds
+at most 31 of its 64 entries, so it never fills for a requester that obeys
+the bit.
+
+``reqN_ready`` can fall for a requester that obeys the throttle in these
+cases, each while its cause lasts:
+
+* the ingress buffer's head is held because its crossbar FIFO has no room,
+  or no lane or slice room is left by the other port's request, with no
+  release in the cycle (back-pressure from a slice or an issue port),
+* the park write buffer is full during a spill into the park SRAMs, which
+  lasts a few cycles,
+* an older request of the same instance waits behind the other port's head.
+
+A requester that ignores the throttle fills the queue, and its further
+requests of the instance wait at the head of their ingress buffer until a
+release frees an entry, with ready low on their port meanwhile.
 
 Issue ports
 -----------

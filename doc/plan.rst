@@ -374,18 +374,23 @@ parks            its (instance, slice) occupancy has reached ``SHARE[i]``, its
                  (slice, issue port) occupancy has reached 64, or its slice
                  total has reached 128, counting only the earlier candidates
                  of its own instance
+parks            it would be admitted, but a release of this cycle takes its
+                 lane, its crossbar FIFO room or a slice limit that it needs
 held             it would park, and its park queue holds 64 entries, or it
                  would enter the park write buffer and the buffer is full
 held             it would be admitted, and no lane is left for it or its
-                 crossbar FIFO has no room
+                 crossbar FIFO has no room, with no release in the cycle
 held             it would be admitted alone, but a slice limit is exceeded
-                 together with a release or a request of another instance in
-                 the same cycle
+                 together with a request of another instance in the same
+                 cycle
 held             an earlier candidate of its instance is held in this cycle
 admitted         none of the above
 ================ ============================================================
 
-The rows that hold a request take precedence over those that park it. A held
+The rows that hold a request take precedence over those that park it. A
+request that loses to a release parks rather than waits, so that releases
+cannot keep a port's head, and every request behind it, waiting for as long as
+parked backlogs last. A held
 request stays at the head of its buffer and is judged again in the next
 cycle. ``req*_ready`` falls when both entries of the buffer are full. A request
 that parks needs no lane. An admitted request is charged and enters the
@@ -425,11 +430,12 @@ Lane ownership
 ~~~~~~~~~~~~~~
 
 A release takes precedence over a new request for a lane, so that parked
-instances are not starved by new traffic. When a ready new request loses its
-lane to a release, its port is marked owed. In the next cycle in which the
-owed port's request can be admitted, it goes ahead of the releases, and the
-mark is cleared. Under continuous releases and new traffic a lane thus
-alternates between the two, and neither side starves.
+instances are not starved by new traffic. A ready new request that loses its
+lane to a release normally parks. When it cannot park, because its queue or
+the write buffer is full, it is held and its port is marked owed. In the next
+cycle in which the owed port's request can be admitted, it goes ahead of the
+releases, and the mark is cleared. Under continuous releases and new traffic a
+lane thus alternates between the two, and neither side starves.
 
 Park queues
 -----------
@@ -493,16 +499,24 @@ Priority  Access
 ========= ============================================================
 1         refill read of the next entry (``fetch``) of a queue that has
           an entry beyond the window and fewer than 18 entries in it,
-          one per macro, instances in round-robin order
+          one per macro, instances in round-robin order, unless the
+          write buffer is crowded (below)
 2         write of a write buffer entry that belongs to this macro
 ========= ============================================================
 
-The refill choice is registered and advances ``fetch``. The entry is then
-copied from the write buffer if it is still there, and lands two edges after
-the choice. Otherwise it is read from its macro and lands three edges after
-the choice. A buffer entry stays valid until it is written or copied. A
-landing entry goes into its head slot if it is that slot's oldest at the
-landing edge, else into its stage row.
+The refill choice is registered and advances ``fetch``. In the next cycle
+the entry is copied from the write buffer into a register of its macro if it
+is still there, which leaves the macro free for a write, or else the macro
+reads it. Both kinds land three edges after the choice, so each macro lands at
+most one entry per edge, in the order of its choices. A buffer entry stays
+valid until it is written or copied. A landing entry goes into its head slot
+if it is that slot's oldest at the landing edge, else into its stage row.
+
+A macro gives up its refill in a cycle in which the write buffer holds three
+entries or more and one of them belongs to that macro, so that the write can
+go ahead. Without that rule a run of refills on both macros kept the buffer
+full, and ready low, for over 20 cycles. The stage covers a refill delayed by
+a cycle or two.
 
 Release
 ~~~~~~~
@@ -529,39 +543,52 @@ overshoot of a burst.
 
 The stage holds 16 entries, what the L2 can still send of one instance on
 both ports in its reaction time of 8 cycles. The throttle rises at a count of
-8 and falls at 6 (see Throttle). In the worst case the L2 sends one instance
-alone on both ports from the moment the bit rises:
+8 and falls at 6 (see Throttle). Two pushes in one cycle can take the count
+from 7 to 9, so the bit can rise at 9. In the worst case the L2 then sends
+that instance alone on both ports:
 
 ============================================================= ==========
 Quantity, one instance                                         Entries
 ============================================================= ==========
-count at which the bit rises                                   8
+count at which the bit rises, at most                          9
 requests that can still park after it (see Throttle)           22
-largest count, without releases                                30
+largest count, without releases                                31
 held in the flop window                                        18
-passing through the SRAMs, at most                             12
-released before the bit falls again, at least (30 - 6)         24
+passing through the SRAMs, at most                             13
+released before the bit falls again, at least (31 - 6)         25
 ============================================================= ==========
 
 Between two rises of the bit the instance takes in as many entries as it
-releases, at least 24 in this case, and at most 12 of them pass through the
-SRAMs, half of its traffic at the most. A burst that reaches a smaller count
-spills less (none below 18), and the 12 spilled entries have drained when
-the bit falls, since the count is then 6, inside the window. With eight
-instances sharing the two ports, no instance can take both ports for long
-while the others also offer traffic, and the overshoot of each instance is
-smaller. The macros then see less than two accesses per cycle, and the flop
-window releases two requests per cycle in all. One instance alone releases
-two per cycle from its window as long as its count stays under 18.
+releases, at least 25 in this case, and at most 13 of them pass through the
+SRAMs, 52% of its traffic. A burst that reaches a smaller count spills less
+(none below 18), and the spilled entries have drained when the bit falls,
+since the count is then 6, inside the window. The worst case needs the L2 to
+serve one instance alone for 11 cycles, during which the other queues drain
+without spilling. Averaged over the instances, the SRAMs therefore take less
+than half of the traffic, which the two macros carry at one write and one
+read per spilled request. With eight instances sharing the two ports, each
+instance's overshoot is smaller still.
 
-The bit falls at a count of 6 so that the queue does not run empty before new
-requests arrive. After the fall the L2 samples the bit at the next edge,
-resumes within 8 cycles, and its requests park two edges after acceptance,
-about 11 cycles in all. A queue that releases at up to 0.5 requests per cycle
-(6 / 11) does not run empty meanwhile, which covers eight instances whose
-rates add up to two per cycle unless one of them runs above a quarter of the
-block on its own. Such an instance is seldom throttled, since its count falls
-at its rate.
+A new request that loses its lane to a release parks (see Outcome of a new
+request), so a port's head never waits behind the releases. Every cycle in
+which both ports offer a request and two releases or admissions are possible
+therefore moves two requests.
+
+The bit falls at a count of 6, or 5 when two releases leave the same cycle,
+so that the queue does not run empty before new requests arrive. After the
+fall the L2 samples the bit at the next edge, resumes within 8 cycles, and its
+requests park two edges after acceptance, about 11 cycles in all. A queue that
+releases at up to 5 / 11 (0.45) requests per cycle does not run empty
+meanwhile. An instance whose rate is above that can lose a few releases in
+each throttle period. Its count falls at its own rate, so it is throttled only
+when the L2 sends it faster still. This is a limit of the design.
+
+``test=parked`` measures the sustained rate. Eight instances have token rates
+that add up to two requests per cycle, none above 0.45, and each is offered
+on both ports faster than its rate by a testbench L2 that obeys the throttle
+with an 8-cycle reaction. The rate is counted over at least 8,000 cycles from
+the first cycle in which every park queue holds a request, and must be at
+least 1,980 per 1,000 cycles.
 
 Throttle
 --------
@@ -569,20 +596,21 @@ Throttle
 ``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
 ``i``. It is a register loaded from the count of park queue ``i`` after the
 cycle's pushes and releases, so it rises at the edge at which the count
-reaches 8 and falls at the edge at which the count drops to 6 or below. The
-L2 samples it at the following edge.
+reaches 8 or more and falls at the edge at which the count drops to 6 or
+below. The L2 samples it at the following edge. It is 0 during a core reset
+and after it, until a queue fills again.
 
 ============================================================ ==========
-Requests that may still park once the count reaches 8         Count
+Requests that may still park once the count reaches 8 or 9    Count
 ============================================================ ==========
 held in the two ingress buffers, two per port                 4
 accepted at the next edge, before the L2 samples the bit      2
 accepted at or after the edge at which the L2 samples the     16
 bit, 8 cycles on two ports
-total, against 56 free entries                                22
+total, against 55 free entries                                22
 ============================================================ ==========
 
-With the L2's reaction of 8 cycles the count therefore stays at 30 or below,
+With the L2's reaction of 8 cycles the count therefore stays at 31 or below,
 and the queue never fills. An over-rate instance stalls only itself, and
 ``req*_ready`` falls only for a requester that ignores the throttle, or for a
 few cycles while the write buffer is full during a spill.
