@@ -180,7 +180,7 @@ floorplan is changed.
      - medium
      - Fixed in two steps. Two releases per cycle may come from one instance,
        from its two heads in order, the older on lane 0. Later each queue got
-       a 16-entry flop stage behind its heads and a throttle at 8 and 6, so
+       an 8-entry flop stage behind its heads and a throttle at 8 and 6, so
        that the steady backlog stays out of the SRAMs (DR3 below).
      - ``test=park``, ``test=parked``, message model
    * - DR2-5
@@ -281,9 +281,11 @@ floorplan is changed.
      - message model
    * - DR3-8
      - Two pushes can take the count from 7 to 9, so the bit can rise at 9,
-       the peak is 31 and 13 entries spill, not 12.
+       the peak is 31 and 13 entries spill from a window of 18, not 12.
      - minor
-     - The figures were corrected (13 of 25, 52% for that instance).
+     - The figures were corrected. The window was later cut to 10 entries
+       (8 in the stage), which holds the swing from 5 to 9 and spills more of
+       a one-instance burst, as the specification's table gives.
      - ``test=parkflow``
    * - DR3-9
      - The throttle's reaction rule was ambiguous for a testbench (which edge

@@ -33,7 +33,7 @@ Level              Unit                   Contents
 ``mbr_top``        ingress                two-entry skid buffer per request port, parity and
                                           address checks
 ``mbr_top``        admission              32 token buckets, lane logic, occupancy counters
-``mbr_top``        park queues            one queue per instance, its first 18 entries in flops,
+``mbr_top``        park queues            one queue per instance, its first 10 entries in flops,
                                           the rest in ``u_park0`` and ``u_park1``
                                           (``mbr_sp_256x64``)
 ``mbr_top``        crossbar               one FIFO and one credit counter per slice
@@ -447,15 +447,15 @@ Each instance has one FIFO of 64 entries. Entry positions count modulo 64, and
 each queue keeps three pointers: ``read`` (the oldest entry), ``fetch`` (the
 first entry not yet in flops or on its way into them) and ``tail`` (the next
 entry to be written). The count is ``tail - read``. The entries from ``read``
-to ``fetch - 1``, at most 18, form the flop window. The entries from
+to ``fetch - 1``, at most 10, form the flop window. The entries from
 ``fetch`` to ``tail - 1`` lie in the write buffer or in the park macros.
 
 ========================= ====================================================
 Storage                   Use
 ========================= ====================================================
 two heads per instance    the two oldest entries, the release candidates
-stage of 16 per instance  the next 16 entries, position ``n`` at row
-                          ``n[3:1]`` of bank ``n[0]`` (8 rows a bank)
+stage of 8 per instance   the next 8 entries, position ``n`` at row
+                          ``n[2:1]`` of bank ``n[0]`` (4 rows a bank)
 write buffer              four entries in flops for all instances, ahead of
                           the SRAMs
 ``u_park0``, ``u_park1``  entry ``n`` of instance ``i`` at word
@@ -464,7 +464,7 @@ write buffer              four entries in flops for all instances, ahead of
 
 Head slot ``b`` of a queue holds the oldest entry whose position has
 ``n[0] = b``, so the two heads hold ``read`` and ``read + 1``. The stage holds
-the positions from ``read + 2`` to ``read + 17``, which fall on 16 different
+the positions from ``read + 2`` to ``read + 9``, which fall on 8 different
 rows. The capacity of 64 counts every entry wherever it is held. An entry
 keeps its SRAM word reserved while it is in flops.
 
@@ -472,7 +472,7 @@ Parking
 ~~~~~~~
 
 A parked request goes into the flop window when the queue has no entry beyond
-it (``fetch = tail``), the window holds fewer than 18 entries (17 for the
+it (``fetch = tail``), the window holds fewer than 10 entries (9 for the
 second of two requests of one instance in a cycle), and no refill of the
 queue is on its way. Otherwise it enters the write buffer. Up to two requests
 can park in one cycle. A request that enters the window goes into its head
@@ -498,7 +498,7 @@ Each park macro has one port and does one access per cycle.
 Priority  Access
 ========= ============================================================
 1         refill read of the next entry (``fetch``) of a queue that has
-          an entry beyond the window and fewer than 18 entries in it,
+          an entry beyond the window and fewer than 10 entries in it,
           one per macro, instances in round-robin order, unless the
           write buffer is crowded (below)
 2         write of a write buffer entry that belongs to this macro
@@ -541,33 +541,36 @@ the traffic to pass through flops alone. The flop window and the throttle are
 sized so that the steady backlog stays in flops and the SRAMs take only the
 overshoot of a burst.
 
-The stage holds 16 entries, what the L2 can still send of one instance on
-both ports in its reaction time of 8 cycles. The throttle rises at a count of
-8 and falls at 6 (see Throttle). Two pushes in one cycle can take the count
-from 7 to 9, so the bit can rise at 9. In the worst case the L2 then sends
-that instance alone on both ports:
+The throttle rises at a count of 8 and falls at 6 (see Throttle). Two pushes
+in one cycle can take the count from 7 to 9, so the bit can rise at 9, and a
+queue that the L2 keeps supplied therefore swings between 5 and 9 entries
+while its bit rises and falls. The window of 10 holds that swing, so the
+steady backlog of every instance is in flops, and a stage of 8 behind the
+two heads is the smallest that does so.
 
-============================================================= ==========
-Quantity, one instance                                         Entries
-============================================================= ==========
-count at which the bit rises, at most                          9
-requests that can still park after it (see Throttle)           22
-largest count, without releases                                31
-held in the flop window                                        18
-passing through the SRAMs, at most                             13
-released before the bit falls again, at least (31 - 6)         25
-============================================================= ==========
+Only the requests that the L2 sends after the bit rises, before its reaction
+takes effect, can spill. Their number depends on how the L2 shares its two
+requests per cycle among the instances in those 11 cycles:
 
-Between two rises of the bit the instance takes in as many entries as it
-releases, at least 25 in this case, and at most 13 of them pass through the
-SRAMs, 52% of its traffic. A burst that reaches a smaller count spills less
-(none below 18), and the spilled entries have drained when the bit falls,
-since the count is then 6, inside the window. The worst case needs the L2 to
-serve one instance alone for 11 cycles, during which the other queues drain
-without spilling. Averaged over the instances, the SRAMs therefore take less
-than half of the traffic, which the two macros carry at one write and one
-read per spilled request. With eight instances sharing the two ports, each
-instance's overshoot is smaller still.
+======================================= ============ ========== ===========
+L2 in the 11 cycles after a rise         Overshoot    Spill      Share
+                                                      (at most)  spilled
+======================================= ============ ========== ===========
+one instance alone on both ports         22           21         84%
+shared by 2 instances                    11           10         71%
+shared by 4 instances                    6            5          56%
+shared by 8 instances                    3            2          33%
+======================================= ============ ========== ===========
+
+The share is the spill over the entries that the instance releases between
+two rises of its bit (the overshoot plus 3, from 9 down to 6). An L2 that
+serves one instance at a time in bursts of 11 cycles would spill most of its
+traffic, and the block would then fall to one request per cycle, as the
+earlier design did with any backlog. An L2 that spreads its requests over the
+instances that it may send, as the L2 slices of a memory partition do,
+spills a third or less, and less still since the figures leave out the
+releases during the 11 cycles. ``test=parked`` measures the sustained rate with
+such an L2.
 
 A new request that loses its lane to a release parks (see Outcome of a new
 request), so a port's head never waits behind the releases. Every cycle in
@@ -611,9 +614,10 @@ total, against 55 free entries                                22
 ============================================================ ==========
 
 With the L2's reaction of 8 cycles the count therefore stays at 31 or below,
-and the queue never fills. An over-rate instance stalls only itself, and
-``req*_ready`` falls only for a requester that ignores the throttle, or for a
-few cycles while the write buffer is full during a spill.
+and the queue never fills. An over-rate instance stalls only itself. The
+cases in which ``req*_ready`` can still fall for a requester that obeys the
+throttle are listed in *Interface of the memory bandwidth regulator*, section
+Request ports.
 
 Shares and limits
 -----------------
