@@ -25,7 +25,11 @@ own checks 1                  1edb697   own checks +13.2     0        +12.1     
 slice sign-off 4              84172ef   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_4.rst
 top sign-off 4                84172ef   sign-off   +37.7     0        +12.1     0          0         7,958        signoff_4.rst
 own checks 2                  84172ef   own checks +13.2     0        +12.1     --         --        --           own_checks_2.rst
+top, window 18, gated rows    c8473b8*  global rt  -659.8    -868.3   -195.9    15,657 tr  --        61,166 cells closure_1.rst
+top, window 18, enables       c8473b8*  route      +45.2     0        +12.7     --         --        73,125 cells closure_1.rst
+top, window 10                c8473b8   route      +35.4     0        +11.8     --         --        59,018 cells closure_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
 
-Figures marked * are the flow's own final report, where the sign-off run
+Commits marked * are working copies before that commit, which differ from it
+in the park queue's stage. Figures marked * are the flow's own final report, where the sign-off run
 ran only the power, drop, grid, routing and DRC checks.
