@@ -80,11 +80,11 @@
    "+test=throttle +seed=1",
    "+test=park +seed=1",
    "+test=starve +seed=1",
-   "+test=rowrun +seed=1",
-   "+test=reweight +seed=1",
-   "+test=credits +seed=1",
+   "+test=reweight,rowrun +seed=1",
+   "+test=credits,apb +seed=1",
    "+test=reset +seed=1",
-   "+test=apb +seed=1"
+   "+test=parked +seed=1",
+   "+test=parkflow +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

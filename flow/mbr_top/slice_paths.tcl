@@ -152,7 +152,15 @@ foreach slice $slices {
         }
         set iss_delay [expr {max($iss_delay, $window - [get_property $path slack] - $at_pin)}]
     }
-    set iss_path [lindex $iss_paths 0]
+    # the stages start at a register, so the worst path into a clock gate's enable is passed over
+    set iss_path {}
+    foreach path $iss_paths {
+        if {[is_flop [[sta::sta_to_db_pin [get_property $path endpoint]] getInst]]} {
+            set iss_path $path
+            break
+        }
+    }
+    if {$iss_path eq ""} { error "$slice: no register path from the iss pins" }
     set egress [[sta::sta_to_db_pin [get_property $iss_path endpoint]] getInst]
     lassign [hops [stages [list $egress] {iss[01]_*}] $issue_ports] iss_flops paths
     set iss_wire [tcl::mathop::+ [path_length $iss_path] {*}[lmap path $paths { path_length $path }]]
