@@ -7,9 +7,9 @@ SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 export STA
 
 .PHONY: own-checks own-checks-cases xcheck slvt-share scan-shift flat-timing flat-timing-trial flat-timing-trial-top flat-timing-slew-case \
-  xcheck-case slvt-share-case scan-shift-case flat-timing-case
+  xcheck-case slvt-share-case scan-shift-case flat-timing-case slice-budgets slice-budgets-case
 
-own-checks: xcheck slvt-share scan-shift flat-timing flat-timing-slew-case
+own-checks: xcheck slvt-share scan-shift flat-timing flat-timing-slew-case slice-budgets slice-budgets-case
 
 # no control output X or Z after reset, rtl and netlists
 XCHECK := python3 scripts/xcheck.py
@@ -58,6 +58,32 @@ flat-timing:
 	  --block-netlist mbr_slice=$(SIGNOFF_OUT)/mbr_slice/layout/final.v \
 	  --block-spef SS=$(SIGNOFF_OUT)/mbr_slice/parasitics/SS.spef --block-spef FF=$(SIGNOFF_OUT)/mbr_slice/parasitics/FF.spef
 
+# the top's side of every path to and from a slice pin, against the slice's port budgets, on the
+# routed top with an ideal clock; SLICE_BUDGET_TOP names another database, SLICE_BUDGET_SPEF= estimates
+# its wires from the placement
+SLICE_SHARE_PS ?= 540
+SLICE_SCAN_SHIFT_SHARE_PS ?= 4000
+SLICE_BUDGET_GROUPS := enq enq_credit iss iss_credit control scan
+SLICE_BUDGET_TOP ?= $(BUILD)/mbr_top/final/final
+SLICE_BUDGET_SPEF ?= $(SLICE_BUDGET_TOP).spef
+SLICE_BUDGET_OUT ?= $(CHECKS)/slice_budgets
+
+# arguments: mode, shares, output folder
+slice_budget_run = ( mkdir -p $(3); \
+  if LEVEL=mbr_top STAGE_IN=$(SLICE_BUDGET_TOP).odb STAGE_OUT=$(3) STAGE_SDC=constraints/mbr_top_$(1).sdc \
+     BLOCK_LEFS=$(SLICE_VIEWS)/mbr_slice.lef BLOCK_LIBS=$(SLICE_VIEWS)/mbr_slice_SS.lib \
+     BUDGET_MODE=$(1) BUDGET_SHARES="$(2)" BUDGET_SPEF="$(SLICE_BUDGET_SPEF)" \
+     timeout 900 $(PNR_RUN) scripts/slice_budgets.tcl > $(3)/$(1).log 2>&1; \
+  then sed -n '/^mode /,$$p' $(3)/$(1).log; \
+  else status=$$?; sed -n '/^mode /,$$p' $(3)/$(1).log; grep -E "Error|BUDGET" $(3)/$(1).log | grep -v "^BUDGET $(1):"; \
+    echo "slice budgets, mode $(1): exit status $$status"; exit 1; fi )
+
+slice-budgets:
+	@status=0; \
+	$(call slice_budget_run,func,$(foreach group,$(SLICE_BUDGET_GROUPS),$(group)=$(SLICE_SHARE_PS)),$(SLICE_BUDGET_OUT)) || status=1; \
+	$(call slice_budget_run,shift,scan=$(SLICE_SCAN_SHIFT_SHARE_PS),$(SLICE_BUDGET_OUT)) || status=1; \
+	exit $$status
+
 # a trial of the flat timing on the placed slice, with parasitics estimated from its placement
 $(CHECKS)/flat_trial/mbr_slice.spef: $(BUILD)/mbr_slice/place/place.def scripts/flat_timing_estimate.tcl
 	@mkdir -p $(@D)
@@ -94,6 +120,10 @@ flat-timing-slew-case:
 	@$(call expect_fail,python3 scripts/flat_timing.py --clock-slew-ps 20 --top mbr_slice --out $(CHECKS)/cases/flat_timing_slew \
 	  $(call FLAT_MODES,mbr_slice) --netlist $(SIGNOFF_OUT)/mbr_slice/layout/final.v \
 	  --spef SS=$(SIGNOFF_OUT)/mbr_slice/parasitics/SS.spef --spef FF=$(SIGNOFF_OUT)/mbr_slice/parasitics/FF.spef,flat_timing_slew,above 20 ps)
+
+# the issue side held to 200 ps, which no copy meets
+slice-budgets-case:
+	@$(call expect_fail,$(call slice_budget_run,func,iss=200,$(CHECKS)/cases/slice_budgets),slice_budgets,iss .*FAILED over its share)
 
 xcheck-case:
 	@$(call expect_fail,$(XCHECK) --level mbr_slice --out $(CHECKS)/cases/xcheck \
