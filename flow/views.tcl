@@ -46,7 +46,10 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 if {$routed} {
+    # the timer sees extracted wires only once they are read back as SPEF
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $out/${level}_$corner.spef
+    read_spef $out/${level}_$corner.spef
 } else {
     estimate_parasitics -placement
 }
