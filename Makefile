@@ -226,24 +226,99 @@ ci-early: ci-flow
 	$(SIGNOFF) run signoff/mbr_slice.toml --early $(BUILD)/mbr_slice/place/place.def --out $(BUILD)/ci/early_mbr_slice
 	$(SIGNOFF) run signoff/mbr_top.toml --early $(BUILD)/mbr_top/synth/synth.v --out $(BUILD)/ci/early_mbr_top
 
-# hand-off to chip integration: each level's GDS, LEF, Liberty of each corner, netlist,
-# parasitics and constraints
+# hand-off to chip integration: each level's layout, abstract, netlists, Liberty and SPEF of
+# each corner, plain constraints of each mode, port budgets and databases, with a manifest
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES = $(foreach level,$(LEVELS), \
-  $(BUILD)/$(level)/final/final.gds $(BUILD)/$(level)/final/final.v $(BUILD)/$(level)/final/final.spef \
-  $(BUILD)/$(level)/views/$(level).lef $(foreach corner,$(BLOCK_VIEW_CORNERS),$(BUILD)/$(level)/views/$(level)_$(corner).lib) \
-  constraints/$(level)_func.sdc constraints/$(level)_shift.sdc)
+HANDOFF_WORK = $(HANDOFF)_work
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_MODES := func shift
 
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@rm -rf $(HANDOFF)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF)/$$level; \
-	  cp $(BUILD)/$$level/final/final.gds $(HANDOFF)/$$level/$$level.gds; \
-	  cp $(BUILD)/$$level/final/final.v $(HANDOFF)/$$level/$$level.v; \
-	  cp $(BUILD)/$$level/final/final.spef $(HANDOFF)/$$level/$$level.spef; \
-	  cp $(BUILD)/$$level/views/$$level.lef $(BUILD)/$$level/views/$${level}_*.lib $(HANDOFF)/$$level/; \
-	  cp constraints/$${level}_func.sdc constraints/$${level}_shift.sdc $(HANDOFF)/$$level/; \
-	done
-	@cd $(HANDOFF) && find . -type f | sort | xargs md5sum > MD5SUMS
-	@ls -R $(HANDOFF)
+# the routed databases are read where the layout left them, by a path that no rule of the
+# flow names, so that the hand-off never reruns a stage; build the layouts first
+HANDOFF_LAYOUT = $(abspath $(BUILD))
+
+# THREADS is part of every stage's stamp, so a change to it redoes the layouts; the hand-off
+# pins its own count, which only its extraction and timing sessions see
+HANDOFF_THREADS := 4
+
+HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- rtl flow constraints tools scripts designs Makefile),+changes)
+handoff_made = @mkdir -p $(HANDOFF_WORK)/made && $(foreach file,$(1),echo $(HANDOFF_COMMIT) > $(HANDOFF_WORK)/made/$(notdir $(file)) &&) true
+
+# each level's blocks as the hand-off's own views of them
+handoff_block_lefs = $(foreach block,$(BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block).lef)
+handoff_block_libs = $(foreach block,$(BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)_$(2).lib)
+
+# layout, netlist and database as the final stage left them
+define handoff_copy_rules
+$(foreach ext,gds v def odb,$(HANDOFF)/$(1)/$(1).$(ext)): $(HANDOFF)/$(1)/$(1).%: $(HANDOFF_LAYOUT)/$(1)/final/final.%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+	@mkdir -p $(HANDOFF_WORK)/made && echo layout > $(HANDOFF_WORK)/made/$$(@F)
+endef
+
+# Liberty and SPEF, one session a corner; the slow one also writes the abstract and the
+# netlist with supplies
+define handoff_view_rules
+$(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef $(3) &: $(HANDOFF_LAYOUT)/$(1)/final/final.odb \
+  flow/handoff_views.tcl constraints/$(1)_func.sdc $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(2))
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_CORNER=$(2) VIEW_OUT=$(HANDOFF)/$(1) \
+	  VIEW_WORK=$(HANDOFF_WORK)/$(1) VIEW_LEF=$(filter %.lef,$(3)) THREADS=$(HANDOFF_THREADS) \
+	  BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(2))" \
+	  $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1)
+	$(call handoff_made,$(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef $(3))
+endef
+
+# each mode's constraints read on the routed database at every corner, written out plain
+# and checked
+define handoff_sdc_rules
+$(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(2).arrivals &: constraints/$(1)_$(2).sdc \
+  $(HANDOFF_LAYOUT)/$(1)/final/final.odb $(call handoff_block_lefs,$(1)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_block_libs,$(1),$(corner))) \
+  scripts/handoff_sdc.tcl scripts/handoff_sdc_check.py
+	@mkdir -p $(HANDOFF_WORK)/$(1)
+	SDC_LEVEL=$(1) SDC_IN=$$< SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc SDC_ARRIVALS=$(HANDOFF_WORK)/$(1)/$(1)_$(2).arrivals \
+	  SDC_DB=$(HANDOFF_LAYOUT)/$(1)/final/final.odb SDC_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef \
+	  SDC_BLOCK_LEFS="$(call handoff_block_lefs,$(1))" SDC_BLOCK_LIBS="$(call handoff_block_libs,$(1),SS)" \
+	  THREADS=$(HANDOFF_THREADS) \
+	  $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2).log; exit 1)
+	python3 scripts/handoff_sdc_check.py $(HANDOFF)/$(1)/$(1)_$(2).sdc
+	$(call handoff_made,$(HANDOFF)/$(1)/$(1)_$(2).sdc)
+endef
+
+# port budgets of both modes as a table
+define handoff_budget_rules
+$(HANDOFF)/$(1)/$(1)_budgets.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1)/$(1)_$(mode).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(mode).arrivals) \
+  scripts/handoff_budgets.py
+	python3 scripts/handoff_budgets.py \
+	  $(foreach mode,$(HANDOFF_MODES),$(mode) $(HANDOFF)/$(1)/$(1)_$(mode).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(mode).arrivals) > $$@
+	$(call handoff_made,$(HANDOFF)/$(1)/$(1)_budgets.txt)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_view_rules,$(level),SS,$(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level)_pg.v)))
+$(foreach level,$(LEVELS),$(foreach corner,TT FF,$(eval $(call handoff_view_rules,$(level),$(corner)))))
+$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
+$(foreach level,$(LEVELS),$(eval $(call handoff_budget_rules,$(level))))
+
+HANDOFF_FILES = $(foreach level,$(LEVELS), \
+  $(foreach ext,gds lef v def odb,$(HANDOFF)/$(level)/$(level).$(ext)) $(HANDOFF)/$(level)/$(level)_pg.v \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/$(level)_budgets.txt)
+
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_LAYOUT) $(BUILD)/signoff $(HANDOFF_THREADS) $(THREADS) > $@
+
+$(HANDOFF)/MD5SUMS: $(HANDOFF)/MANIFEST
+	cd $(HANDOFF) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
+
+.PHONY: handoff handoff-sdc-case
+handoff: $(HANDOFF)/MD5SUMS
+	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{ printf "%12d %s\n", $$5, $$9 }'
+
+# the check must refuse constraints that still need the sign-off's scripts
+handoff-sdc-case:
+	@mkdir -p $(HANDOFF_WORK)
+	@if python3 scripts/handoff_sdc_check.py constraints/mbr_top_func.sdc > $(HANDOFF_WORK)/sdc_case.log 2>&1; then \
+	  echo "constraints/mbr_top_func.sdc: accepted, but should fail"; exit 1; \
+	else tail -1 $(HANDOFF_WORK)/sdc_case.log; fi

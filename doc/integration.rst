@@ -4,16 +4,98 @@ Integration notes for the memory bandwidth regulator
 The regulator is delivered as one hard block, ``mbr_top``, placed once in each
 of the 24 memory partitions between the L2 slices and the DRAM controller. It
 contains four copies of the hardened slice ``mbr_slice`` and the top's own
-logic in a band between them. The block has one supply net pair (VDD and VSS),
-two clocks and two resets. Its ports, words and registers are given in
-*Interface of the memory bandwidth regulator*, and its floorplan in
-*Floorplan of the memory bandwidth regulator*.
+logic in a band between them. The block has one supply pair (VDD and VSS), two
+clocks and two resets. Its ports, words and registers are given in
+*Interface of the memory bandwidth regulator*.
 
-Clocks
-------
+The figures below come from the hand-off (``make handoff``, whose manifest
+names the layout of each level) unless another run is named. The top's layout of this hand-off has not yet been through the sign-off,
+and figures that its final run will give are marked as such. The SRAM macros
+have typical timing views only, so every timing figure and timing view of the
+block is an estimate.
+
+Hand-off
+--------
+
+``make handoff`` writes the views of both levels from the routed databases,
+with a manifest that names the command, commit, corner and mode of each file
+and compares each SPEF with the layout's own extraction. The slice's views are
+included so that the block can be timed flat across both levels.
+
+========================= ======================================================
+Files, for each level     Contents
+========================= ======================================================
+``LEVEL.gds``             layout, the top's with the four slices merged and the
+                          SRAM cells empty, as the kit has abstracts only
+``LEVEL.lef``             abstract: outline, signal pins, supply pins and
+                          obstructions
+``LEVEL_SS.lib`` and      timing model of each corner in the ``func`` mode, with
+``_TT``, ``_FF``          extracted parasitics and the routed clock tree
+``LEVEL_SS.spef`` and     extracted parasitics, one file for each corner's
+``_TT``, ``_FF``          session, from the kit's one set of RC rules
+``LEVEL.v``               final netlist without supply pins or physical cells
+``LEVEL_pg.v``            final netlist with supply pins and physical cells
+``LEVEL_func.sdc``,       constraints of each mode as plain SDC, with every port
+``LEVEL_shift.sdc``       delay a number counted from a named register's clock
+                          pin
+``LEVEL_budgets.txt``     port budgets of both modes as a table
+``LEVEL.def``,            final DEF and database
+``LEVEL.odb``
+``MANIFEST``, ``MD5SUMS`` list of the files and their checksums
+========================= ======================================================
+
+Each timing model was written in a session of its own corner, on the SPEF of
+that session, from the functional constraints without their input drivers,
+since the model would otherwise count the driver into every arc. The slice's
+SS model is the same file as the one that the top's layout read.
+
+Outline and placement
+---------------------
+
+=================== ==========================================================
+Item                Value
+=================== ==========================================================
+outline             235.926 x 247.32 um (58,349 um2)
+orientation         R0, with the request edge north, and no other orientation
+                    built or checked (the abstract declares no symmetry)
+signal layers       M1 to M7, pins on M3, M4 and M5
+power layers        M8 and M9 over the whole outline, supply pins on M9
+monitor site        20 x 20 um, from (129.963, 129.66) to (149.963, 149.66)
+=================== ==========================================================
+
+Coordinates are in micrometers from the block's lower-left corner. The chip
+places its process and thermal monitor in the monitor site, which holds no
+cell of the block and no shape on M1 to M7. The block's M8 and M9 straps pass
+over it. The abstract blocks M1 to M7 and the implant layers over the whole
+outline less the site, and on M8 and M9 it blocks only the straps, since the
+block has no other shape there. The gaps between the straps (1.1 um) are open,
+so the monitor's wiring can leave the site over them.
+
+Pins
+----
+
+======= ===================================================== ======= ================ ===========================
+Edge    Ports                                                 Pins    Layers           Pin centers
+======= ===================================================== ======= ================ ===========================
+north   ``req0_*``, ``req1_*``, ``req_throttle``              156     M3 93, M5 63     x 112.041 to 123.921
+south   ``iss0_*``, ``iss1_*``                                132     M3 74, M5 58     x 112.041 to 121.185
+west    ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``,       109     M4               y 75.66 to 171.66
+        ``apb_*``, ``scan_*``
+======= ===================================================== ======= ================ ===========================
+
+The north and south pins lie over the channel between the slice columns
+(x 111.996 to 123.93), and the west pins along the band between the slice rows
+(y 75.60 to 171.72). Neighbouring pins of the north and south edges are mostly
+on different layers, and each layer takes a pin on every other track. The
+abstract gives the position of every pin. The L2 slices should therefore be
+placed north of the block and the controller south of it, with the APB and
+test wiring arriving from the west.
+
+Clocks and modes
+----------------
 
 =========== =========== =========== ===========================================
-Clock       ``func``    ``shift``   Notes
+Clock       ``func``    ``shift``   Use
 =========== =========== =========== ===========================================
 ``clk``     1.111 ns    10 ns       core of both levels, one tree in the top
                                     and one in each slice
@@ -21,153 +103,216 @@ Clock       ``func``    ``shift``   Notes
                                     ``clk``
 =========== =========== =========== ===========================================
 
-Both clocks enter on the west edge. The block was timed with the clock
-uncertainty, derate and external delays of *Specification of the memory
-bandwidth regulator*, section Clocks and modes, and the chip's clocks must
-stay within that uncertainty at the pins. The external delay of a port is the
-part of the period that the chip may use outside the block, with a minimum of
-0, and it counts from the mean arrival of the port's clock at the block's
-registers. The chip must therefore balance the block's ``clk`` pin against
-the L2 and the controller with the block's insertion delay, which is taken
-from its timing model. The inputs were timed with a BUFx4 driver and the
-outputs with a 10 fF load, and every output comes from a register.
+Both clocks enter on the west edge and must run during every reset. In
+``func`` the chip ties ``scan_mode`` and ``scan_en`` to 0, and in ``shift``
+the tester holds both at 1. The block was timed with a clock uncertainty of
+35 ps for setup and 8 ps for hold and a derate of 5% on cells and wires in
+each direction, setup at SS and hold at SS and FF.
 
-Resets and the controller's credit rule
----------------------------------------
+The chip must balance the block's clock pins against the L2 and the controller
+with the block's insertion delay. The timing models give the delay of each
+tree as a table over the slew at the pin. The port budgets count from the
+registers named below, whose mean arrival is:
+
+=========== ========== ========== ==========
+Clock       SS         TT         FF
+=========== ========== ========== ==========
+``clk``     268.1 ps   202.9 ps   166.8 ps
+``apb_clk`` 53.5 ps    39.2 ps    31.7 ps
+=========== ========== ========== ==========
+
+Port budgets
+------------
+
+The external delay of a port is the part of the period that the chip may use
+outside the block. It counts from the clock arrival at one register of the
+block, named by ``-reference_pin`` in the hand-off's SDC and chosen as the
+register whose arrival lies nearest the mean of its clock's tree at every
+corner. The ``clk`` ports count from
+``u_admission.u_park/g_window[3].g_bank[1].g_row[3].row_data[13]$_SDFFE_PP0P_/CLK``
+and the ``apb_clk`` ports from ``u_apb/apb_prdata[31]$_SDFFE_PP0P_/CLK``. The
+minimum external delay of every port is 0. Inputs were timed with a
+``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
+
+==================================================== =========== ============ ============
+Ports                                                Clock       ``func``     ``shift``
+==================================================== =========== ============ ============
+``req0_*``, ``req1_*``, ``req_throttle``             ``clk``     560 ps       4,000 ps
+``iss0_*``, ``iss1_*``                               ``clk``     450 ps       4,000 ps
+``apb_p*``                                           ``apb_clk`` 5,000 ps     5,000 ps
+``scan_in[9:0]``, ``scan_out[9:0]``                  ``clk``     560 ps       4,000 ps
+``scan_in[10]``, ``scan_out[10]``                    ``apb_clk`` 5,000 ps     4,000 ps
+``rst_n``                                            ``clk``     see below    4,000 ps
+``apb_rst_n``                                        ``apb_clk`` see below    4,000 ps
+==================================================== =========== ============ ============
+
+In ``func`` the resets are asserted asynchronously and released through the
+block's synchronizers. Their path into the block is bounded by one period of
+their own clock (1,111 ps for ``rst_n``, 10,000 ps for ``apb_rst_n``), without
+clock latency and without a hold check. ``scan_en`` and ``scan_mode`` carry no
+external delay, since each mode holds them constant. Paths between ``clk`` and
+``apb_clk`` inside the block are bounded by the shorter period of the mode and
+have no hold check.
+
+Resets
+------
 
 ``rst_n`` resets the core and ``apb_rst_n`` the APB side of the bridge. Both
-are active low, may be asserted asynchronously and are released through a
-synchronizer in the block, so the chip needs no synchronizer of its own.
-``rst_n`` must be held low for at least 40 ns and 8 ``clk`` edges, and
-``apb_rst_n`` for at least 4 ``apb_clk`` edges, with the clock of each running
-throughout. The two resets may be asserted apart or together.
+are active low, may be asserted asynchronously and apart or together, and are
+released through a two-stage synchronizer in the block, so the chip needs no
+synchronizer of its own.
 
-The DRAM controller must be reset by the same ``rst_n``. The block's issue
-credit counters reset to 0 and count a credit from the 4th rising edge of
-``clk`` after ``rst_n`` rises. The controller then returns its whole queue
-depth as credits, one ``issP_credit`` pulse per entry, and its first pulse
-must come no earlier than the 8th edge. Its queue may be at most 63 entries
-deep on each issue port, since the counters saturate at 63. Credits returned
-while the core is in reset are lost, so after every core reset the controller
-returns its depth again. The request ports are first ready at the 5th edge.
+=============== ======================================== ===============================
+Reset           Minimum length                           Clock during it
+=============== ======================================== ===============================
+``rst_n``       40 ns and 8 rising edges of ``clk``      ``clk`` must run
+``apb_rst_n``   4 rising edges of ``apb_clk``            ``apb_clk`` must run
+=============== ======================================== ===============================
 
-The L2's throttle reaction
---------------------------
+Issue credits after reset
+-------------------------
+
+The DRAM controller must be reset by the same ``rst_n``. Edges are counted from
+the rise of ``rst_n``, edge 1 being the first rising edge of ``clk`` after it,
+as the specification gives them from simulation (*Specification of the memory
+bandwidth regulator*, section Reset sequence). Every event comes one edge
+later when ``rst_n`` rises too close to edge 1 for the synchronizer's first
+stage.
+
+=========== ====================================================================
+Edge        Event
+=========== ====================================================================
+4           the block's issue credit counters count a sampled credit
+5           ``req0_ready`` and ``req1_ready`` first sampled high
+8           earliest edge at which the controller may return a credit
+=========== ====================================================================
+
+The issue credit counters reset to 0. After every core reset the controller
+returns its whole queue depth as credits, one ``issP_credit`` cycle high for
+each entry, and its first credit must come no earlier than edge 8. Credits
+returned while the core is in reset are lost. The counters saturate at 63, so
+the controller's queue may be at most 63 entries deep on each issue port. The
+controller samples ``issP_data`` at every edge at which ``issP_valid`` is high
+and has no back-pressure other than credits.
+
+Throttle reaction
+-----------------
 
 ``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
-``i``. The L2 must stop within 8 cycles of the edge at which it samples the bit
-high, and may resume once it samples the bit low. The bit rises when the
-instance's park queue has 20 free entries or fewer, one edge after the count
-reaches that level. At the 8-cycle reaction up to two requests of the instance
-can then find the queue full, which holds ready low on their port until a
-release frees an entry and delays the other instances on that port. An L2
-that stops within 7 cycles never fills the queue. An L2 that ignores the
-throttle stalls its own port in the same way for as long as the instance
-stays over its rate.
-
-The L2 must also supply even parity per byte and keep address bits 31:25 at
-zero. Requests that break either rule are counted and carried unchanged.
+``i``. It rises when the instance's park queue holds 8 entries or more and
+falls when it holds 6 or fewer. An L2 that samples the bit high at edge ``x``
+must offer no request of that instance after edge ``x + 8``, and may offer
+again once it samples the bit low. With that reaction the park queue of the
+instance never fills. An L2 that reacts later, or not at all, stalls its own
+request port while the instance stays over its rate. The L2 must also keep
+``reqN_data`` stable in the cycle of acceptance, supply even parity per byte
+and keep address bits 31:25 at zero. Requests that break either rule are
+counted and carried unchanged.
 
 Scan chains
 -----------
 
-The block has 11 scan chains, reached through ``scan_in[10:0]`` and
-``scan_out[10:0]`` on the west edge. Chain ``k`` runs from ``scan_in[k]`` to
-``scan_out[k]``. The flop counts of the slice come from the slice's netlist at
-W = 16 (3,746 scan flops in two equal chains), and those of the top from the
-placement of the top with trial slice views, commit 7ce4d8e.
+The block has 11 scan chains on the west edge. Chain ``k`` runs from
+``scan_in[k]`` to ``scan_out[k]``. The lengths were counted along the scan
+paths of the hand-off's final netlists, from each ``scan_in`` pin through
+buffers and inverters to the next scan input, and each chain ends at its
+``scan_out`` pin.
 
-======= ================ =========== ======================================= ========
-Chain   Level            Clock       Flops                                   Length
-======= ================ =========== ======================================= ========
-0, 1    ``u_slice0``     ``clk``     west half, east half of the slice       1,873
-2, 3    ``u_slice1``     ``clk``     west half, east half of the slice       1,873
-4, 5    ``u_slice2``     ``clk``     west half, east half of the slice       1,873
-6, 7    ``u_slice3``     ``clk``     west half, east half of the slice       1,873
-8       ``mbr_top``      ``clk``     west half of the top's ``clk`` flops    4,429
-9       ``mbr_top``      ``clk``     east half of the top's ``clk`` flops    4,430
-10      ``mbr_top``      ``apb_clk`` APB registers                           69
-======= ================ =========== ======================================= ========
+======= ================ =========== ===================================== ========
+Chain   Level            Clock       Flops                                 Length
+======= ================ =========== ===================================== ========
+0, 1    ``u_slice0``     ``clk``     west half, east half of the slice     1,873
+2, 3    ``u_slice1``     ``clk``     west half, east half of the slice     1,873
+4, 5    ``u_slice2``     ``clk``     west half, east half of the slice     1,873
+6, 7    ``u_slice3``     ``clk``     west half, east half of the slice     1,873
+8       ``mbr_top``      ``clk``     west half of the top's ``clk`` flops  6,859
+9       ``mbr_top``      ``clk``     east half of the top's ``clk`` flops  6,860
+10      ``mbr_top``      ``apb_clk`` APB registers                         69
+======= ================ =========== ===================================== ========
 
 Shift runs with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gated flop
 shifts. In scan mode the reset synchronizers pass their reset pins straight
 through, and the tester must hold ``rst_n`` and ``apb_rst_n`` high during
 shift. The four reset synchronizer flops have an asynchronous clear and are
-not on any chain. In the functional mode ``scan_mode`` and ``scan_en`` must
-be tied to 0.
+on no chain.
 
-Pin sides
----------
+Power
+-----
 
-======= ===================================================== ================ =========
-Edge    Ports                                                 Layers           Pins
-======= ===================================================== ================ =========
-north   ``req0_*``, ``req1_*``, ``req_throttle``              M3 and M5        156
-south   ``iss0_*``, ``iss1_*``                                M3 and M5        132
-west    ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``,       M4               109
-        ``apb_*``, ``scan_*``
-======= ===================================================== ================ =========
+Each rail is fed from its own bump array at a 50 um pitch, with 16 x 16 um
+pads over the block's M9 straps. The columns are centered on the channel and
+the VSS rows on the band's middle, and the VDD rows lie half a pitch from the
+VSS rows, so that a VDD and a VSS bump stand over each group of slice SRAMs
+beside the channel.
 
-The north and south pins lie in a window over the channel between the slice
-columns, near the middle of each edge, and the west pins lie along the
-band between the slice rows. The L2 and the controller should therefore be
-placed north and south of the block, with the APB and test wiring arriving
-from the west. The block's signals use M1 to M7, and its power grid M8 and M9
-over the whole area.
+====== =============================================== ========================== =======
+Rail   Rows (y)                                        Columns (x)                Bumps
+====== =============================================== ========================== =======
+VSS    23.66, 73.66, 123.66, 173.66, 223.66            17.963, 67.963, 117.963,   25
+                                                       167.963, 217.963
+VDD    48.66, 98.66, 148.66, 198.66                    same as VSS                20
+====== =============================================== ========================== =======
 
-Power and bumps
----------------
+============ ========= ========= ===============================================
+Layer        Width     Pitch     Use
+============ ========= ========= ===============================================
+M8           1.4 um    5.0 um    straps over the whole outline, the monitor
+                                 site included
+M9           1.4 um    5.0 um    straps over the whole outline, a VSS strap on
+                                 each bump column, and the supply pins
+============ ========= ========= ===============================================
 
-The M8 and M9 straps cover the whole block, the monitor site included. Each
-rail is fed from its own bump array, whose positions and pad size are given
-in *Floorplan of the memory bandwidth regulator*, section Power grid and
-bumps. The arrays are centered on the channel and the band, so a VDD and a
-VSS bump stand over each group of slice SRAMs. The static IR drop limit per
-rail is split between the top and the slice as given in *Specification of
-the memory bandwidth regulator*, section Power and IR drop. The third
-sign-off runs measured 0.25% in the slice and 1.56% at the top, each within
-its share, with each SRAM counted at 2 mW.
+The pitch is that of one net, with VDD and VSS straps alternating every
+2.5 um. A VDD pad therefore covers four VDD straps, the outer two in part, and
+a VSS pad three. The static IR drop limit of 2% per rail is split between the
+levels. The top, the level above the slices, is given 1.6% from the bumps to
+its cells and the slices' pins, and each slice 0.4% from its pins to its
+cells. The top's drop is measured with ideal supplies at the bump pads, so the
+drop in the chip's bumps and package lies outside both shares. The slice's
+layout is the one of sign-off 4, which measured 0.25% in it. The final
+sign-off run of the top gives the top's drop and the block's power at the
+workload's activity, with each SRAM counted at 2 mW:
 
-The monitor site holds no cells of the block and no shapes on M1 to M7, and
-the chip places its process and thermal monitor there.
+* static IR drop of the top, [[FIGURE: static IR drop of mbr_top on VDD and on VSS, final sign-off run]],
+* power of the block, [[FIGURE: power of mbr_top at the workload's activity, final sign-off run]].
 
-Slice views
+Not checked
 -----------
 
-The top is built with the slice as a hard macro, read through two views: an
-abstract (LEF) with the slice's outline, pins and obstructions, and a timing
-model (Liberty) for each corner (SS, TT and FF). The views are written from
-the slice's final database, with extracted parasitics and the slice's clock
-tree. Trial views of the placed slice, with parasitics estimated from
-placement and an ideal clock, served the top's first floorplan only
-(``make views-trial``). The SRAM models are
-typical only, so every timing view is an estimate and the SRAM cells carry a
-10% derate in each direction.
-
-The hand-off contains the top's GDS with the four slices merged, the top's
-abstract, Liberty models, netlist, parasitics and constraints for each mode,
-and the slice's own views, so that the chip can time the block flat across
-both levels.
+* The top's layout of this hand-off against the sign-off. Its setup and hold
+  slack, DRC, LVS and IR drop come from its final run:
+  [[FIGURE: verdict and worst setup and hold slack of mbr_top in func and shift, final sign-off run]].
+* Device-level LVS. The sign-off's LVS extracts the nets of the GDS's metal
+  and compares each pin's net with the database, and extracts no device. The
+  SRAM macros have no layout, so a comparison of devices would stop at them.
+* The SRAM timing. The kit's SRAM views are typical only, so every path
+  through an SRAM is timed with that view at every corner and a 10% derate in
+  each direction.
+* The hand-off's timing models against flat timing of the same netlists and
+  parasitics, which the final run's own checks give:
+  [[FIGURE: worst setup slack at SS and hold slack at FF of the flat timing of both levels, own checks of the final sign-off run]].
+* Wiring of the chip over the block. The block was extracted with nothing in
+  the gaps of its M8 and M9 straps, and a chip wire there adds capacitance to
+  the block's M7 nets that its views do not contain.
+* Antennas at the pins. The abstract carries no antenna figures, so the chip's
+  antenna check of a net into a pin counts the chip's side only.
 
 What the chip must provide
 --------------------------
 
 * ``clk`` at 1.111 ns and ``apb_clk`` at 10 ns, asynchronous to each other,
-  both at 10 ns in shift, running during every reset.
+  both at 10 ns in shift, running during every reset and balanced to the
+  block's insertion delay.
 * ``rst_n`` and ``apb_rst_n`` of at least the lengths above, with ``rst_n``
   also resetting the DRAM controller.
-* A DRAM controller that keeps the credit rule above and samples
-  ``issP_data`` at every edge at which ``issP_valid`` is high, with no other
-  back-pressure.
-* L2 slices that keep ``reqN_data`` stable in the cycle of acceptance, supply
-  byte parity and react to ``req_throttle`` within 8 cycles (7 to keep the
-  park queues from filling).
+* A DRAM controller that keeps the credit rule above.
+* L2 slices that react to ``req_throttle`` within 8 cycles and keep the
+  request rules above.
 * An APB requester on ``apb_clk``.
-* Routes to the pins within their windows and on their layers, placed as in
-  the table above.
-* The VDD and VSS bumps at the floorplan note's positions, over the block's M9
-  straps.
-* The process and thermal monitor in the keep-out site.
+* Routes to the pins on their layers and within the pin spans above.
+* The VDD and VSS bumps at the positions above, over the block's M9 straps.
+* The process and thermal monitor in the monitor site.
 * A tester connection to the 11 scan chains, ``scan_mode`` and ``scan_en``,
-  with both resets held high during shift.
+  with both resets held high during shift, and ``scan_mode`` and ``scan_en``
+  tied to 0 in functional use.
