@@ -437,6 +437,11 @@ cycle in which the owed port's request can be admitted, it goes ahead of the
 releases, and the mark is cleared. Under continuous releases and new traffic a
 lane thus alternates between the two, and neither side starves.
 
+With the park window the owed case does not arise. A request that would be
+admitted has an empty park queue, so when it loses its lane it always enters
+its window. The message model never reaches the owed mark, and no bench test
+sets it. The mark and its priority are kept in the RTL as a guard.
+
 Park queues
 -----------
 
@@ -507,8 +512,9 @@ Priority  Access
 The refill choice is registered and advances ``fetch``. In the next cycle
 the entry is copied from the write buffer into a register of its macro if it
 is still there, which leaves the macro free for a write, or else the macro
-reads it. Both kinds land three edges after the choice, so each macro lands at
-most one entry per edge, in the order of its choices. A buffer entry stays
+reads it. Both kinds are written into the window at the second edge after the
+choice register, which is the third edge counted from the cycle of the choice,
+so each macro lands at most one entry per edge, in the order of its choices. A buffer entry stays
 valid until it is written or copied. A landing entry goes into its head slot
 if it is that slot's oldest at the landing edge, else into its stage row.
 
@@ -948,41 +954,84 @@ Models
 
 Two Murphi models (``make model``) check ownership, data, order and deadlock
 at the smallest size at which requests collide. Both ran to completion without
-an error in the configuration given here.
+an error in every configuration given here.
 
 Message model
 ~~~~~~~~~~~~~
 
 The message model follows every request from acceptance to issue, and an
-unexpected message in any state is an error. It has two instances, two slices
-with one bank each, two request ports and every request on issue port 0.
+unexpected message in any state is an error. It has two instances, two request
+ports and every request on issue port 0. Its park queues have the structure
+of the design at a smaller size: two heads and one stage row per bank, a
+write buffer shared by the instances, two single-port macros that hold the
+even and the odd positions, and per macro a choice register and a landing
+register.
 
 =================================== ==============================================
 Part                                Size in the model
 =================================== ==============================================
-ingress buffers                     2 entries per port
+ingress buffers                     2 entries per port, 1 with the sink
 crossbar FIFOs                      2, with input credits
 slice input buffer                  2 entries
 slice queues                        2 per instance
 egress FIFOs                        1
 controller                          depth 2, starting with 0 credits
-park queues                         depth 4, 2 flop heads, 2-entry write buffer,
-                                    alternating single-port macros
-requests per run                    at most 4
+park queues                         window of 4 (2 heads, 2 stage rows), depth 4
+                                    or 6
+park write buffer                   2 or 3 entries
+park macros                         2, one access per cycle
 =================================== ==============================================
 
-It contains the follow rule, the acceptance age, two releases per cycle (also
-from one instance), the owed lane and the share counters. Park macro reads
-take one cycle, a refill has priority over a drain, and the write buffer is
-searched on each refill. Token tests and release choices are left free. The
-model checks order per instance at the crossbar write and per queue at issue,
-no loss or duplication, the share counters, closed credit loops, overflow
-assertions and liveness. It explores 899,644 states in 131 to 169 s with two
-threads.
+It contains the follow rule, the acceptance age, the lane choice of the design
+with the owed lane, two releases per cycle (also from one instance) and the
+share counters. A request that loses its lane or its FIFO room to a release
+parks. A push enters the window only when no entry is beyond it and no refill
+of its queue is on its way, and the second push of an instance needs a second
+free place. The second request of a cycle parks in the write buffer only with
+two free entries when the first could need one. Each macro chooses at most
+one refill per cycle, of a queue whose next entry it holds, from the
+registered counts, and yields while fewer than two buffer entries are free
+and the buffer holds an entry for that macro. A chosen entry is copied if it was in the buffer
+at the start of the cycle, also when it is written to its macro in that
+cycle, and read otherwise. Copies and reads are written into the window at
+the second edge after the choice is registered. The write buffer drains on
+every macro that no refill reads. Token tests and release choices are left
+free.
 
-It leaves out more than four requests per run, credit return delay,
-round-robin order (a fixed order stands in), the throttle, the 64 and 128
-limits, resets, the window, row hits, APB and starvation.
+The model checks order per instance at the crossbar write and per queue at
+issue, no loss or duplication, the share counters, closed credit loops, one
+write per bank of a queue in each cycle, heads and stage rows in position
+order, the window, queue and buffer limits, overflow assertions and liveness.
+It runs in three configurations.
+
+=================== ======== ============== ====== ======== ========= =======
+Configuration       Slices   Requests       Park   Write    States    Time
+                                            depth  buffer
+=================== ======== ============== ====== ======== ========= =======
+``messages``        2        3 per          4      2        145,491   34 s
+                             instance, 4
+                             in all
+``messages_spill1`` sink     7 and 1        6      2        8,826     2 s
+``messages_spill2`` sink     6 and 6        6      3        462,550   90 s
+=================== ======== ============== ====== ======== ========= =======
+
+The sink takes a request from the crossbar FIFO and issues it at once, in
+place of the slices. In ``messages`` no request reaches the write buffer. In
+``messages_spill2`` the second queue may start at either bank, so that both
+macros refill in one cycle. The times are with four threads, and ``make
+model`` takes about three minutes with both models and their variants.
+
+The owed lane is never used, because a request that would be admitted has an
+empty park queue and can always enter its window when it loses to a release.
+A variant in which both macros may refill one queue in one cycle must fail
+(counterexample 4), and ``make model`` checks that it does.
+
+It leaves out longer runs than the table gives, credit return delay, round-robin
+order (a fixed order stands in for releases, refills and drains), the
+throttle (the requesters ignore it, which only adds traffic), the 64 and 128
+limits, more than one stage row per bank, the numbering of buffer entries (so
+the data of a copy from a freed entry is not checked), resets, row hits, APB
+and starvation.
 
 Pipeline model
 ~~~~~~~~~~~~~~
@@ -1033,6 +1082,37 @@ Counterexamples
        issues twice.
      - Successor-valid flops, cleared at allocation and set when the entry's
        own link is written.
+   * - 4
+     - message
+     - In a copy of the model in which both macros may refill one queue in
+       one cycle, each on the queue's registered count, a queue with 3 of its
+       4 window places in use and two entries written to the macros takes a
+       refill on each macro, and the second overflows the window. With the
+       first refill counted in the test of the second, the copy passes,
+       since copies and reads land at the same edge.
+     - One refill per queue and cycle, on the macro that holds its next
+       entry.
+   * - 5
+     - message
+     - In a copy in which a push enters the window while a refill of its
+       queue is on its way, a push two positions behind a landing refill
+       writes the same bank of the queue at the same edge.
+     - A push goes to the write buffer while a refill of its queue is on
+       its way.
+   * - 6
+     - message
+     - In a copy in which the second of two pushes of one instance is tested
+       against the same window limit as the first, two pushes into a window
+       with one free place overflow it.
+     - The second push of an instance enters the window only when two places
+       are free.
+   * - 7
+     - message
+     - In a copy in which the second request of a cycle parks in the write
+       buffer whenever one entry is free, both requests of one instance
+       enter the buffer with one entry free.
+     - The second request needs two free entries whenever the first could
+       need one.
 
 Clocking
 --------
