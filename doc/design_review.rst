@@ -226,7 +226,9 @@ floorplan is changed.
      - serious
      - A request that would be admitted but loses its lane, its FIFO room or
        a slice limit to a release parks instead of waiting. The owed mark
-       stays for a request that cannot park.
+       stays for a request that cannot park. The message model later showed
+       that such a request always can, since its park queue is empty, so the
+       mark is not reached.
      - ``test=starve``, ``test=parked``, message model
    * - DR3-2
      - Every held request costs a port cycle, and with token rates from 0.10

@@ -143,7 +143,7 @@ Pins
 Ports                                     Edge    Pins placed in     Pins   Layers as placed
 ========================================= ======= ================== ====== ==================
 ``req0_*``, ``req1_*``, ``req_throttle``  north   x 112.04 to 123.92 156    M3 93, M5 63
-``iss0_*``, ``iss1_*``                    south   x 112.04 to 123.92 132    M3 76, M5 56
+``iss0_*``, ``iss1_*``                    south   x 112.04 to 123.92 132    M3 74, M5 58
 APB, scan, clocks, resets                 west    y 75.66 to 171.66  109    M4
 ========================================= ======= ================== ====== ==================
 
@@ -163,23 +163,6 @@ outputs stand in the channel's south half.
 Power grid and bumps
 --------------------
 
-========= ========= ======== =================================================
-Layer     Width     Pitch    Use
-========= ========= ======== =================================================
-M1, M2    0.018     rows     rails in the band and the channel
-M5        0.12      5.4      straps in the band and the channel, as in the
-                             slice
-M6        0.288     5.4      straps in the band and the channel, as in the
-                             slice
-M7        0.544     10.8     over the whole core, landing on the slices' M6
-                             strap pins
-M8        1.6       10.0     over the whole core, the monitor site included
-M9        1.6       10.0     over the whole core, carrying the bumps' current
-========= ========= ======== =================================================
-
-The pitch is that of one net, VDD and VSS straps alternating. The park SRAMs'
-supply pins on M4 are reached from the M5 straps over them.
-
 Each rail has its own bump array at a 50 pitch, with 16 x 16 pads. The columns
 are centered on the channel and the VSS rows on the band's middle, and the VDD
 rows lie half a pitch from the VSS rows.
@@ -194,11 +177,75 @@ VDD    48.66, 98.66, 148.66, 198.66                    same as VSS              
 
 The column at x 117.963 puts a VSS bump (y 23.66) and a VDD bump (y 48.66) over
 the south SRAM group, and a VDD bump (y 198.66) and a VSS bump (y 223.66) over
-the north one. The M9 straps are placed with a VSS strap 2.5 west and a VDD
-strap 2.5 east of each bump column, so that every pad lies over two straps of
-its own net, the outer one in part. The IR drop model feeds each pad at points
-every 4 along those straps. The sign-off's static IR drop of the top was
-1.56% in its third run (runs/signoff_3.rst), against the top's 1.6% share.
+the north one. The park SRAMs' supply pins on M4 are reached from the M5
+straps over them.
+
+Power grid
+~~~~~~~~~~
+
+The grid feeds the band's cells through M1 and M2 rails and each slice at its
+M6 strap pins, and is itself fed from the M9 straps under the bumps. The bump
+array is the one given above. Widths and pitches are in micrometers, and a
+pitch is that of one net, with VDD and VSS straps alternating at half of it.
+
+====== ====== ====== ========================================== ==========================
+Layer  Width  Pitch  Placement                                  Cuts to the layer below
+====== ====== ====== ========================================== ==========================
+M1, M2 0.018  rows   rails in the band and the channel
+M5     0.12   5.4    band and channel, as in the slice
+M6     0.288  5.4    band and channel, as in the slice
+M7     0.544  10.8   band and channel                           V6 at a 0.078 pitch
+M7     0.544  5.4    over each slice, a VSS and a VDD strap     V6 at a 0.078 pitch, on
+                     1.35 west and east of its middle           the slice's pins
+M8     1.4    5.0    whole die                                  V7, full arrays
+M9     1.4    5.0    whole die, VSS on each bump column         V8 at a 0.114 pitch
+====== ====== ====== ========================================== ==========================
+
+The sign-off's drop check takes each slice's 13.41 mW (19.2 mA at 0.7 V) as one
+load at the middle of its M6 strap pins, at x 56.538 in the west column and
+179.388 in the east. With M7 at a 10.8 pitch over the slices too, the nearest
+VDD straps of ``u_slice2`` lay 4.16 and 6.64 from that point, and each of its
+14 VDD pins carried up to 1 mA over 5.5 ohm of 0.288 wide M6 to the nearer one.
+That run made half of the slice's 10.93 mV. The six-cut V6 arrays (1.37 ohm)
+added about 1 mV, and the M7, M8 and M9 mesh between the slice's middle and the
+bumps the rest.
+
+The top routes almost no signal on M7 over the slices (0.4 mm of its 44.6 mm of
+M7 wire), so the slices get M7 at half the band's pitch. This halves the
+longest run along the pins for any load, and the pair of straps around the
+middle leaves the check's load point 1.35 from a strap of each net. With the
+pair shifted so that one net's strap lies on the middle, the worst rail read
+0.67% to 0.74% instead of 0.68%. The band keeps its 10.8 pitch, since its
+signals use M7. M8 and M9 carry no signals and run at a 5.0 pitch, which
+shortens the M7 runs to the next M8 strap to 2.5 and doubles the current paths
+toward the bumps. Their 1.4 width leaves the 1.0 spacing that wide M8 and M9
+shapes need. The M9 straps are placed so that a VDD pad covers four VDD straps
+(the outer two in part) and a VSS pad three, because VDD has four bump rows to
+the five of VSS. A V6 pitch of 0.078 gives 28 cuts where M7 crosses an M6
+strap, in place of 6.
+
+The drop check feeds each pad at points every 4 along each strap of its net
+under it, 320 points for VDD and 300 for VSS, which ``make bumps`` writes for
+the sign-off's configuration. The drops at the workload's 68.4 mW are:
+
+================================= ================== =================
+Figure                            VDD                VSS
+================================= ================== =================
+worst drop                        0.68%, 4.75 mV     0.60%, 4.23 mV
+where                             ``u_slice2``       ``u_slice2``
+worst cell of the band            2.84 mV            2.81 mV
+================================= ================== =================
+
+The routed top of the fourth sign-off, with M7 at 10.8 over the slices, M8 and
+M9 at 10.0 and six-cut V6 arrays, dropped 1.56% (10.93 mV) on VDD at
+``u_slice2`` and 1.14% (7.97 mV) on VSS at ``u_slice3``. With this grid in
+its place, that layout drops the same 4.75 mV and 4.23 mV at ``u_slice2``.
+
+The figures above are of the fourth sign-off's layout, which did not yet hold
+the park queues' flop window. On the routed top with the window, the fifth
+sign-off (runs/signoff_5.rst) read 0.92% (6.45 mV) on VDD and 0.85%
+(5.92 mV) on VSS, both at the park logic's root clock buffer (x 156.7,
+y 125.0), which leaves 0.68 points of the top's 1.6% share.
 
 Paths between ingress, slices and issue pins
 --------------------------------------------
@@ -226,7 +273,8 @@ alone. The delays are taken at SS with an ideal clock on the extracted wires.
 Into the ``enq`` pins the delay runs from the launching edge, out of the
 ``iss`` pins it runs to the egress register with its setup time, and each is
 the worst over every pin. The top's share of either is 540 ps. Lengths are in
-micrometers and delays in picoseconds.
+micrometers and delays in picoseconds. The table is from ``make
+slice-paths-final`` on the layout of sign-off 5 (commit 0eba60e).
 
 ========== ======= ======= ========= ======= ======= ======= =======
 Slice      Ingress to slice                  Slice to issue pins
@@ -234,33 +282,59 @@ Slice      Ingress to slice                  Slice to issue pins
 \          Stages  Wire    Into      Delay   Stages  Wire    Delay
                            ``enq``
 ========== ======= ======= ========= ======= ======= ======= =======
-u_slice0   3       554     38        162     2       373     461
-u_slice1   3       583     19        131     2       317     433
-u_slice2   3       591     110       241     2       297     354
-u_slice3   3       610     93        257     2       599     549
+u_slice0   3       430     41        183     2       287     316
+u_slice1   3       572     63        239     2       382     534
+u_slice2   3       495     69        226     2       242     300
+u_slice3   3       491     127       275     2       346     475
 ========== ======= ======= ========= ======= ======= ======= =======
 
 With the three edges through the slice, a request to any slice reaches the
 controller at edge 9 without contention, within the specification's bound of
-11. The issue side of ``u_slice3`` takes 549 ps, 9 ps over its share. Its
-worst path runs from ``iss_data[5]`` through the write enable decode of egress
-FIFO 0 to the FIFO's write pointer. With the propagated clock of the routed
-tree the worst path out of its ``iss`` pins has 318 ps of slack. At placement, with each net estimated as
-the half perimeter of its pins, the wire was 521 to 604 on the ingress side
-and 272 to 434 on the issue side. The timing of these paths against the
-slice's port budgets is given in *Specification of the memory bandwidth
-regulator*, section Budgets.
+11 (``test=latency`` gives 9 at every slice on the same commit). The worst
+issue side is that of ``u_slice1``, 534 ps of its 540 ps share, into the
+enable of an egress FIFO entry's clock gate. The egress FIFO pointers count in
+a Johnson code, so the write decode that took ``u_slice3``'s issue side to
+549 ps in an earlier layout is a single gate. The timing of these paths
+against the slice's port budgets is given in *Specification of the memory
+bandwidth regulator*, section Budgets.
 
-The same run gave these figures for the whole top.
+Slice budgets
+~~~~~~~~~~~~~
+
+``make slice-budgets`` measures the top's side of every group of slice ports
+in every copy, as the specification's section Budgets defines it, at SS with
+ideal clocks on the top's extracted wires. It fails where a group exceeds its
+share, 540 ps in ``func`` and 4,000 ps for the scan ports in ``shift``
+(``make slice-budgets-case`` holds the issue side to 200 ps and sees it fail).
+The ``control`` group holds ``epoch``, ``wgt_value``, ``cfg_batch``,
+``rst_n`` and ``cnt_conflict``. Delays are in picoseconds.
+
+========== ====== ========== ====== ========== ======= =====
+Copy       enq    enq_credit iss    iss_credit control scan
+========== ====== ========== ====== ========== ======= =====
+u_slice0   183.1  256.4      316.3  232.1      407.0   102.1
+u_slice1   238.9  369.2      534.0  367.1      434.7   138.8
+u_slice2   226.6  259.5      299.6  157.3      446.8   109.2
+u_slice3   275.2  257.3      474.6  223.4      436.4   149.9
+========== ====== ========== ====== ========== ======= =====
+
+Every group of every copy is within its share. The conflict counts, whose
+paths took 773 to 836 ps through the re-weighting adder tree before, are now
+captured in a register at the top's side of the pins, so that the ``control``
+group peaks at 446.8 ps (``u_slice2``, on ``rst_n``).
+
+The fifth sign-off (runs/signoff_5.rst) gave these figures for the whole
+top, from the layout of commit 0eba60e.
 
 ================================================= =========================
 Figure                                            Value
 ================================================= =========================
-setup WNS (SS, propagated clock)                  +36.9 ps
-hold WNS (FF, propagated clock)                   +12.9 ps
-overflowed tracks at placement                    43
-overflowed tracks after global route              197
+setup WNS (SS, propagated clock)                  +52.9 ps
+hold WNS (FF, propagated clock)                   +12.0 ps
+overflowed tracks at placement                    72
+overflowed tracks after global route              246
 router violations                                 0
-routed signal wire                                490,309 um
-SLVT share                                        12.2%
+routed signal wire                                659,352 um
+utilization                                       80.2%
+SLVT share, final netlist                         22.9%
 ================================================= =========================

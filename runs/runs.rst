@@ -28,6 +28,9 @@ own checks 2                  84172ef   own checks +13.2     0        +12.1     
 top, window 18, gated rows    c8473b8*  global rt  -659.8    -868.3   -195.9    15,657 tr  --        61,166 cells closure_1.rst
 top, window 18, enables       c8473b8*  route      +45.2     0        +12.7     --         --        73,125 cells closure_1.rst
 top, window 10                c8473b8   route      +35.4     0        +11.8     --         --        59,018 cells closure_1.rst
+slice sign-off 5              0eba60e   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_5.rst
+top sign-off 5                0eba60e   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_5.rst
+own checks 3                  0eba60e   own checks +52.9     0        +12.0     --         --        --           signoff_5.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
 
 Commits marked * are working copies before that commit, which differ from it
