@@ -62,11 +62,11 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=latency +seed=1",
+      "+test=latency,batches +seed=1",
       "+test=order +seed=1",
       "+test=bucket +seed=1",
-      "+test=throttle +seed=1",
-      "+test=park +seed=1",
+      "+test=throttle,fill +seed=1",
+      "+test=park,lowest +seed=1",
       "+test=starve +seed=1",
       "+test=rowrun +seed=1",
       "+test=reweight +seed=1",

@@ -74,16 +74,16 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=latency +seed=1",
+   "+test=latency,batches +seed=1",
    "+test=order +seed=1",
-   "+test=bucket +seed=1",
-   "+test=throttle +seed=1",
-   "+test=park +seed=1",
+   "+test=bucket,buckets +seed=1",
+   "+test=throttle,fill +seed=1",
+   "+test=park,older +seed=1",
    "+test=starve +seed=1",
    "+test=reweight,rowrun +seed=1",
    "+test=credits,apb +seed=1",
-   "+test=reset +seed=1",
-   "+test=parked +seed=1",
+   "+test=reset,beside +seed=1",
+   "+test=parked,lowest +seed=1",
    "+test=parkflow +seed=1"
   ],
   "timescale": "1ns/1ps"
