@@ -21,16 +21,17 @@ mbr_top,bench_latency_slice0,9
 mbr_top,bench_latency_slice1,9
 mbr_top,bench_latency_slice2,9
 mbr_top,bench_latency_slice3,9
-mbr_top,cell_area_um2,7957.76
+mbr_top,bench_parked_issue_per_kcycle,1998
+mbr_top,cell_area_um2,11378
 mbr_top,core_area_um2,57310.1
 mbr_top,die_area_um2,58349.2
 mbr_top,excepted_endpoints,260
 mbr_top,exceptions,16
-mbr_top,hold_slack_ns,0.012127
+mbr_top,hold_slack_ns,0.011991
 mbr_top,max_delays_ns,11.111
 mbr_top,period_ns,1.111
-mbr_top,power_mw,68.392
-mbr_top,setup_slack_ns,0.037685
-mbr_top,synth_cells,43337
-mbr_top,timed_endpoints,37694
-mbr_top,wire_length_um,492517
+mbr_top,power_mw,79.4056
+mbr_top,setup_slack_ns,0.052879
+mbr_top,synth_cells,59012
+mbr_top,timed_endpoints,57012
+mbr_top,wire_length_um,659352
