@@ -47,6 +47,21 @@ mutants, all / control          86.7 / 100%         80 / 75%
 DRC, router violations          0, 0                0, 0
 =============================== =================== =====================
 
+Before and after, against the fourth sign-off (commit 84172ef, RTL before the
+park window, old grid):
+
+=============================== ======================== ========================
+Top                             Sign-off 4               Sign-off 5
+=============================== ======================== ========================
+issues per 1,000 cycles, parked no test                  1,998
+setup / hold slack              +37.7 / +12.1 ps         +52.9 / +12.0 ps
+static IR drop (VDD)            1.56%                    0.92%
+worst slice budget group        836 ps (cnt_conflict)    534.0 ps (iss)
+cells, size check               43,190                   58,686
+power                           68.4 mW                  79.4 mW
+verdict                         PASS (old limits)        FAIL (mutants, record)
+=============================== ======================== ========================
+
 The top's goals, from its report::
 
     goals bench_issue_per_kcycle pass 1999 (at least 1990)
