@@ -212,12 +212,24 @@ signoff:
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-.PHONY: ci ci-signoff ci-early
-ci: ci-signoff ci-flow check-floorplan-case own-checks-cases ci-early
+.PHONY: ci ci-signoff ci-slice ci-top ci-layout ci-early
+
+# the two levels' checks and the slice's layout run side by side, since each of them keeps
+# only a few cores busy for most of its time
+ci: sram-views
+	$(MAKE) -j 3 ci-slice ci-top ci-layout
 
 ci-signoff: sram-views
+	$(MAKE) -j 2 ci-slice ci-top
+
+ci-slice:
 	$(SIGNOFF) run signoff/mbr_slice.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_slice
+
+ci-top:
 	$(SIGNOFF) run signoff/mbr_top.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
+
+ci-layout: ci-flow
+	$(MAKE) -j 1 check-floorplan-case own-checks-cases ci-early
 
 # the top's early run reads the slice's abstract, so the slice goes on to its views
 ci-early: ci-flow
