@@ -190,6 +190,7 @@ sram-views: $(SRAM_VIEWS)
 # slice first, one at a time; then the project's own checks on what the runs read
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
+SIGNOFF_FLAGS ?=
 SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
 .PHONY: signoff signoff-timing signoff-levels
@@ -199,7 +200,7 @@ signoff-timing: $(BUILD)/$(LEVEL)/final/final.gds sram-views
 signoff-levels: all-levels sram-views
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; exit $$status
 
 signoff:
