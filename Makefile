@@ -25,7 +25,7 @@ block_gds = $(BLOCK_GDS_$(1))
 STAMP := flow/stamp.sh
 FLOW_FILES := flow/asap7.mk flow/asap7.tcl flow/open.tcl $(PNR_TOOL_FILES)
 
-.PHONY: all synth floorplan place cts grt route final gds views checks eqcheck ci-flow check-floorplan check-floorplan-case images FORCE
+.PHONY: all synth floorplan place cts grt route final gds views checks eqcheck ci-flow check-floorplan check-floorplan-case images pictures FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -161,6 +161,19 @@ checks: $(BUILD)/$(LEVEL)/place/checks.rpt
 eqcheck: $(BUILD)/$(LEVEL)/eqcheck/report.json
 check-floorplan: $(BUILD)/$(LEVEL)/place/floorplan_check.log
 images: $(foreach stage,floorplan place route,$(BUILD)/$(LEVEL)/$(stage)/$(stage).png)
+
+# the layout picture of the final GDS, drawn without the M8 and M9 mesh over it
+PYTHON_EXE ?= python3
+
+define picture_rules
+$(BUILD)/$(1)/final/final.png: $(BUILD)/$(1)/final/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $$< $$@ > $$@.log 2>&1 || (cat $$@.log; exit 1)
+	@cat $$@.log
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call picture_rules,$(level))))
+
+pictures: $(BUILD)/$(LEVEL)/final/final.png
 
 # the check must refuse settings that break the targets
 check-floorplan-case: $(BUILD)/mbr_slice/place/place.odb
