@@ -183,8 +183,9 @@ stage.
 =========== ====================================================================
 Edge        Event
 =========== ====================================================================
-4           the block's issue credit counters count a sampled credit
-5           ``req0_ready`` and ``req1_ready`` first sampled high
+4           the block's issue credit counters count a credit sampled at the edge
+6           ``req0_ready`` and ``req1_ready`` first sampled high, the first
+            request is accepted
 8           earliest edge at which the controller may return a credit
 =========== ====================================================================
 

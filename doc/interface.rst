@@ -207,14 +207,17 @@ resets to its burst limit (64 sectors).
 
 The register file lives in the core domain and is reached through a
 request/acknowledge handshake, and ``apb_pready`` stays low until the core has
-answered.
+answered. An access is counted in ``apb_clk`` edges from the edge that samples
+its setup phase to the edge that samples ``apb_pready`` high, both included.
+The figures hold at the ``clk`` period of 1.111 ns.
 
 =========================================== ====================
 Access                                      ``apb_clk`` cycles
 =========================================== ====================
 normal access                               5
 access ended with an error                  2
-first access after an APB reset             7
+first access after an APB reset, with its   9
+setup phase sampled at edge 1
 =========================================== ====================
 
 While the core domain is in reset, or when ``core_ready`` falls during an
@@ -246,6 +249,16 @@ response while it lasts; if the requester still holds the access phase after
 the reset, the access is answered as a new one. A write whose request had
 reached the core may or may not take effect. The core domain and the traffic
 through it are not disturbed.
+
+After an APB reset, edges are counted from the rise of ``apb_rst_n``, edge 1
+being the first rising edge of ``apb_clk`` after it. The bridge runs from
+edge 3 and holds every access until its synchronizer of ``core_ready`` has
+taken two samples, so the earliest edge that samples ``apb_pready`` high is
+edge 9 (edge 6 for an error while the core is in reset). An access to a ready
+core whose setup phase is sampled at edge ``k`` of 1 to 5 therefore takes
+``10 - k`` cycles, and one that starts later takes the normal 5. If
+``apb_rst_n`` rises too close to edge 1 for the first synchronizer stage, every
+edge is one later.
 
 Where requests meet
 -------------------

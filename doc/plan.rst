@@ -116,18 +116,24 @@ cleared.
 
 Edges are counted from the rise of ``rst_n``, edge 1 being the first rising
 edge of ``clk`` after it. The table gives the edges as measured in simulation.
-If ``rst_n`` rises too close to edge 1 for the first synchronizer stage, every
-event happens one edge later.
+A signal that rises at edge ``n`` is loaded by that edge, so the first edge
+that samples it high is ``n + 1``. The ready register of each ingress buffer
+samples ``core_ready``, which opens the request ports one edge after
+``core_ready`` rises. If ``rst_n`` rises too close to edge 1 for the first
+synchronizer stage, every event happens one edge later (the first request is
+then accepted at edge 7).
 
 =================== ========================================================
 Edge                Event
 =================== ========================================================
-2                   synchronizer output high
-3                   ``rst_core_n`` high
+2                   synchronizer output rises
+3                   ``rst_core_n`` rises
 4                   first edge at which the core registers and the slices
                     run, ``core_ready`` rises, the issue credit counters
-                    count a sampled credit
-5                   ``req0_ready`` and ``req1_ready`` first sampled high
+                    count a credit sampled at this edge
+5                   ``req0_ready`` and ``req1_ready`` rise
+6                   ``req0_ready`` and ``req1_ready`` first sampled high,
+                    the first request is accepted
 8                   earliest edge at which the controller may return a credit
 =================== ========================================================
 
