@@ -32,6 +32,9 @@ slice sign-off 5              0eba60e   sign-off   +35.1     0        +14.8     
 top sign-off 5                0eba60e   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_5.rst
 own checks 3                  0eba60e   own checks +52.9     0        +12.0     --         --        --           signoff_5.rst
 top sign-off 6                14fad22   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_6.rst
+slice sign-off 7              0932039   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_7.rst
+top sign-off 7                0932039   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_7.rst
+own checks 4                  0932039   own checks +52.9     0        +12.0     --         --        --           signoff_7.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
 
 Commits marked * are working copies before that commit, which differ from it
