@@ -70,7 +70,7 @@
       "+test=starve +seed=1",
       "+test=rowrun +seed=1",
       "+test=reweight +seed=1",
-      "+test=credits +seed=1",
+      "+test=credits,fetch +seed=1",
       "+test=reset +seed=1",
       "+test=apb +seed=1"
     ],
