@@ -274,7 +274,8 @@ Into the ``enq`` pins the delay runs from the launching edge, out of the
 ``iss`` pins it runs to the egress register with its setup time, and each is
 the worst over every pin. The top's share of either is 540 ps. Lengths are in
 micrometers and delays in picoseconds. The table is from ``make
-slice-paths-final`` on the layout of sign-off 5 (commit 0eba60e).
+slice-paths-final`` on the layout of sign-off 5 (commit 0eba60e), whose final
+DEF is that of release 1.0 (commit 7768c26, runs/release_1_0.rst).
 
 ========== ======= ======= ========= ======= ======= ======= =======
 Slice      Ingress to slice                  Slice to issue pins
@@ -290,7 +291,8 @@ u_slice3   3       491     127       275     2       346     475
 
 With the three edges through the slice, a request to any slice reaches the
 controller at edge 9 without contention, within the specification's bound of
-11 (``test=latency`` gives 9 at every slice on the same commit). The worst
+11 (``test=latency`` gives 9 at every slice on the same commit and in the
+release run). The worst
 issue side is that of ``u_slice1``, 534 ps of its 540 ps share, into the
 enable of an egress FIFO entry's clock gate. The egress FIFO pointers count in
 a Johnson code, so the write decode that took ``u_slice3``'s issue side to
@@ -324,7 +326,8 @@ captured in a register at the top's side of the pins, so that the ``control``
 group peaks at 446.8 ps (``u_slice2``, on ``rst_n``).
 
 The fifth sign-off (runs/signoff_5.rst) gave these figures for the whole
-top, from the layout of commit 0eba60e.
+top, from the layout of commit 0eba60e. The release run (runs/release_1_0.rst)
+read the same layout and the same slacks.
 
 ================================================= =========================
 Figure                                            Value

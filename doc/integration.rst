@@ -10,8 +10,10 @@ clocks and two resets. Its ports, words and registers are given in
 
 The figures below come from the hand-off (``make handoff``, whose manifest
 names the layout of each level) unless another run is named. The layouts are
-those of sign-off 5 (runs/signoff_5.rst, commit 0eba60e), in which the slice
-is signed off and the top is not (see Not checked). The SRAM macros
+those of release 1.0 (runs/release_1_0.rst, commit 7768c26), in which both
+levels end in ``SIGNOFF PASS`` with the sign-off command's release bars. Their
+final DEFs are those of sign-off 5 (commit 0eba60e), whose figures some
+sections quote. The SRAM macros
 have typical timing views only, so every timing figure and timing view of the
 block is an estimate.
 
@@ -273,8 +275,9 @@ its cells and the slices' pins, and each slice 0.4% from its pins to its
 cells. The top's drop is measured with ideal supplies at the bump pads, so the
 drop in the chip's bumps and package lies outside both shares. The slice's
 layout is the one of sign-off 4, which measured 0.25% in it, as did sign-off
-5. Sign-off 5 (runs/signoff_5.rst, commit 0eba60e) gives the top's drop and
-the block's power at the workload's activity, with each SRAM counted at 2 mW:
+5 and the release run. The release run (runs/release_1_0.rst, commit 7768c26)
+gives the top's drop and the block's power at the workload's activity, with
+each SRAM counted at 2 mW, as sign-off 5 did:
 
 * static IR drop of the top, 0.92% (6.45 mV) on VDD and 0.85% (5.92 mV) on
   VSS, both at the park logic's root clock buffer,
@@ -283,10 +286,6 @@ the block's power at the workload's activity, with each SRAM counted at 2 mW:
 Not checked
 -----------
 
-* The sign-off of the top. Sign-off 5 ended in ``SIGNOFF FAIL`` on its
-  mutant check (80% against 85%) and its record of figures, while timing,
-  DRC, LVS and IR drop passed: setup +52.9 ps (func, SS) and +4,662.6 ps
-  (shift, SS), hold +12.0 ps (FF, both modes).
 * Device-level LVS. The sign-off's LVS extracts the nets of the GDS's metal
   and compares each pin's net with the database, and extracts no device. The
   SRAM macros have no layout, so a comparison of devices would stop at them.
@@ -294,9 +293,9 @@ Not checked
   through an SRAM is timed with that view at every corner and a 10% derate in
   each direction.
 * The hand-off's timing models against flat timing of the same netlists and
-  parasitics. The flat timing of both levels in the own checks of sign-off
-  5 gives setup +52.9 ps at SS and hold +12.0 ps at FF, the same worst
-  slacks as the sign-off of the top.
+  parasitics. The flat timing of both levels in the own checks of the
+  release run gives setup +52.9 ps at SS and hold +12.0 ps at FF, the same
+  worst slacks as the sign-off of the top.
 * Wiring of the chip over the block. The block was extracted with nothing in
   the gaps of its M8 and M9 straps, and a chip wire there adds capacitance to
   the block's M7 nets that its views do not contain.

@@ -35,6 +35,9 @@ top sign-off 6                14fad22   sign-off   +52.9     0        +12.0     
 slice sign-off 7              0932039   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_7.rst
 top sign-off 7                0932039   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_7.rst
 own checks 4                  0932039   own checks +52.9     0        +12.0     --         --        --           signoff_7.rst
+slice release 1.0             7768c26   sign-off   +35.1     0        +14.8     0          0         3,216        release_1_0.rst
+top release 1.0               7768c26   sign-off   +52.9     0        +12.0     0          0         11,378       release_1_0.rst
+own checks 5                  7768c26   own checks +52.9     0        +12.0     --         --        --           release_1_0.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
 
 Commits marked * are working copies before that commit, which differ from it

@@ -18,6 +18,8 @@ Both levels end in ``SIGNOFF PASS``::
     SIGNOFF PASS mbr_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS mbr_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
 
+The sign-off command's printout of each level is kept in
+runs/reports/mbr_slice_signoff_7.txt and runs/reports/mbr_top_signoff_7.txt.
 The check ``lock`` has nothing to compare in a clone with no copy of the
 specification's lock beside it. ``signoff lock`` in the working checkout
 gives ``LOCK PASS`` (0 of 2 locked files missing or changed).
