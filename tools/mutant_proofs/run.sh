@@ -1,7 +1,7 @@
 #!/bin/sh
 # Proofs that survivors of the mutant check change no output, controls that the same proofs must find different,
-# and the two survivors that no proof settles. run.sh [OUT [WHICH...]], OUT under build/ (default
-# build/mutant_proofs), WHICH among slice26 top26 top99 controls slice7 slice22 (default the first four).
+# and the survivors that no proof settles. run.sh [OUT [WHICH...]], OUT under build/ (default
+# build/mutant_proofs), WHICH among slice26 top26 top99 controls slice7 slice22 top108 (default the first four).
 # Exit 0 only when every verdict is the one expected.
 root=$(cd "$(dirname "$0")/../.." && pwd -P)
 cd "$root" || exit 3
@@ -44,11 +44,14 @@ mutate slice26 mbr_slice_rows.v 's/cnt_conflict\[16 \* inst \+: 16\] <= 16.d0;/c
 mutate top26 mbr_rf_128x64.v 's/\.wmask_in  \(write_mask\)/.wmask_in  (write_mask ^ 64'"'"'h0000_1000_0000_0000)/'
 mutate slice22 mbr_slice_window.v 's/fetch_pointer <= \{SLOT_BITS\{1.b0\}\};/fetch_pointer <= 4'"'"'d4;/; s/(fetch_pointer <= )(fetch_slot \+ \{\{\(SLOT_BITS - 1\)\{1.b0\}\}, 1.b1\});/$1($2) | 4'"'"'d4;/'
 mutate top99 mbr_park.v 's/(\n\s*)grant_word\[q\] <= 5.d0;/$1if (q != 0) begin$1  grant_word[q] <= 5'"'"'d0;$1end/'
+mutate top108 mbr_lanes.v 's/(first_to_park & fifo_room\[2 \* )first_slice\]/$1(first_slice ^ 2'"'"'d2)]/'
 
-# controls: in_data reset to 1 (run with slice7), instance 2's count one too high, mask bit 32 inverted, a wrong grant word
+# controls: in_data reset to 1 (run with slice7), instance 2's count one too high, mask bit 32 inverted, a wrong grant word,
+# the pair room bit of the first request taken from the other half (run with top108)
 mutate control_slice7 mbr_slice_input.v 's/in_data <= 64.d0;/in_data <= 64'"'"'d1;/'
 mutate control_slice26 mbr_slice_rows.v 's/cnt_conflict\[16 \* inst \+: 16\] <= count;/cnt_conflict[16 * inst +: 16] <= (inst == 2) ? count + 16'"'"'d1 : count;/'
 mutate control_top26 mbr_rf_128x64.v 's/\.wmask_in  \(write_mask\)/.wmask_in  (write_mask ^ 64'"'"'h0000_0001_0000_0000)/'
+mutate control_top108 mbr_lanes.v 's/(first_pair_room   = fifo_room\[2 \* )first_slice( \+ 1\])/$1(first_slice ^ 2'"'"'d2)$2/'
 mutate control_top99 mbr_park.v 's/grant_word\[m\]   <= fetch_ptr\[refill_inst\[m\]\]\[5:1\];/grant_word[m]   <= fetch_ptr[refill_inst[m]][5:1] ^ {4'"'"'d0, m == 0};/'
 
 heads=$("$here/bst1_heads.sh" "$src") || exit 3
@@ -60,6 +63,8 @@ window="rtl/mbr_slice_window.v rtl/mbr_slice_slot.v rtl/mbr_slice_pick.v rtl/mbr
 rows="rtl/mbr_slice_rows.v rtl/mbr_reweight.v rtl/mbr_clock_gate.v"
 park="rtl/mbr_park.v rtl/mbr_sp_256x64.v rtl/mbr_clock_gate.v"
 rf="$heads rtl/mbr_rf_128x64.v tb/macros/fakeregfile_128x64.v"
+credit="rtl/mbr_lanes.v rtl/mbr_occupancy.v rtl/mbr_release.v rtl/mbr_crossbar.v rtl/mbr_crossbar_queue.v
+  rtl/mbr_slice_input.v rtl/mbr_clock_gate.v"
 
 for w in $which; do
   case $w in
@@ -69,6 +74,12 @@ for w in $which; do
         prove 1 control_slice7 mbr_queue_input0 "$out/control_slice7/rtl/mbr_slice_input.v" 900 8 -- $queue
       RESET="{rst_n: 0, apb_rst_n: 0}" CLOCKS="'clk', 'apb_clk'" EXTRA="control_rule: off" \
         prove 0 slice7 mbr_queue_input0 "$out/slice7/rtl/mbr_slice_input.v" 1800 8 -- $queue ;;
+    # undecided: the room bit is always set, but no relation between the registers is found
+    top108)
+      unit=$("$here/lanes_credit.sh" "$src") || exit 3
+      CONSTANTS="{scan_en: 0}" prove 1 control_top108 mbr_lanes_credit "$out/control_top108/rtl/mbr_lanes.v" 900 1 \
+        -- "$unit" $credit
+      CONSTANTS="{scan_en: 0}" prove 0 top108 mbr_lanes_credit "$out/top108/rtl/mbr_lanes.v" 1800 1 -- "$unit" $credit ;;
     slice26)
       for k in 0 1 2 3; do
         unit=$("$here/rows_reweight.sh" "$src" $k) || exit 3
