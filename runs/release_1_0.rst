@@ -104,13 +104,26 @@ bench,coverage,mutants`` on that commit passed, with the draw ``all`` at 27 of
 30 (90%) and ``control`` at 20 of 20. The release run did not include it, and
 no layout input changed.
 
+Commit 1680c90 tightens two windows of the testbench to the measured APB
+reset timing: ``apb_pready`` must stay low from the second ``apb_clk`` edge of
+an APB reset to the fifth after it, and a normal access must take at least 5
+cycles. ``--only bench`` passed on both levels with it (16 of 16 and 15 of 15
+items), and a copy with the window stretched to the ninth edge failed every
+run of the top at the first access after the power-up reset.
+
+Commit 7bc0273 adds an equivalence proof unit for top mutant 108 in which the
+slices' input stages close the credit loop. The proof ends undecided after
+about 470 s, while its control is found different in 4 s, so 108 stays a
+survivor.
+
 Open at the release
 -------------------
 
 These stand in signoff/pending as the project's own rows. The sign-off
 command does not judge them.
 
-* Mutants slice 6, slice 7 and top 108 survive (see the README).
+* Mutants slice 6, slice 7 and top 108 survive (see the README). Slice 22
+  survived in this run, and is caught since commit 8fdb968.
 * The owed lane of the lanes' arbitration is a guard that no test reaches.
 
 Not judged: the deck's DRC ran on 120 of the top's 600 windows and 36 of the
