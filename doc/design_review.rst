@@ -119,7 +119,8 @@ floorplan is changed.
        third and fourth sign-off runs (runs/signoff_3.rst,
        runs/signoff_4.rst), the slice's first in
        runs/mbr_slice_ir.rst; top 0.92% with the park window and the
-       revised grid in the fifth (runs/signoff_5.rst)
+       revised grid in the fifth (runs/signoff_5.rst) and in the release
+       run (runs/release_1_0.rst)
    * - DR-9
      - A near-square die forces a band of at least 84 um. At 102 um the top's
        content filled about a quarter of the band, and nothing stood east of
@@ -184,7 +185,7 @@ floorplan is changed.
        an 8-entry flop stage behind its heads and a throttle at 8 and 6, so
        that the steady backlog stays out of the SRAMs (DR3 below).
      - ``test=park``, ``test=parked`` (1,998 per 1,000 cycles in
-       runs/signoff_5.rst), message model
+       runs/signoff_5.rst and runs/release_1_0.rst), message model
    * - DR2-5
      - A release takes precedence over new traffic for its lane. While parked
        backlogs are released on both lanes in every cycle, both ports keep

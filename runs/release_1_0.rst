@@ -29,6 +29,15 @@ tables of the specification and the interface now give the edges as measured,
 with the park-flow test asserting them. No RTL, constraint or flow file
 changed.
 
+.. image:: images/mbr_top_final.png
+   :width: 400
+
+.. image:: images/mbr_slice_final.png
+   :width: 400
+
+The top and the slice as signed off, drawn by ``make pictures`` from the final
+GDS of the same layout. The layout is that of sign-off 5.
+
 Comparison with the README
 --------------------------
 
@@ -57,6 +66,18 @@ mutants, all                    26 of 30 (86.7%)    29 of 30 (96.7%)
 mutants, control                20 of 20 (100%)     18 of 20 (90%)
 DRC, router violations          0, 0                0, 0
 =============================== =================== =====================
+
+Before and after, against sign-off 7:
+
+=============================== ======================== ========================
+Both levels                     Sign-off 7 (0932039)     Release (7768c26)
+=============================== ======================== ========================
+sign-off command's bars         normal                   release
+verdicts                        PASS, PASS               PASS, PASS
+first request after core reset  table said edge 5        edge 6, asserted by test
+first APB access after reset    table said 7 cycles      10 - k cycles, asserted
+every signed-off figure         as in the table above    unchanged
+=============================== ======================== ========================
 
 The top's goals::
 

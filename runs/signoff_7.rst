@@ -44,6 +44,15 @@ mutants, control                20 of 20 (100%)     18 of 20 (90%)
 DRC, router violations          0, 0                0, 0
 =============================== =================== =====================
 
+.. image:: images/mbr_top_final.png
+   :width: 400
+
+.. image:: images/mbr_slice_final.png
+   :width: 400
+
+The top and the slice as signed off, drawn by ``make pictures`` from the GDS
+of this run's clone.
+
 The top's goals, from its report::
 
     goals bench_issue_per_kcycle pass 1999 (at least 1990)
