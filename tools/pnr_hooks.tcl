@@ -67,3 +67,8 @@ proc ring_in_pin {name layer x y} {
     }
     return 0
 }
+
+# a register with a synchronous reset, by the mark that synthesis gives its cell's name
+proc reset_register {inst} {
+    string match {*$_SDFF*} [$inst getName]
+}
