@@ -62,11 +62,44 @@ proc is_sync_first_stage {inst domain} {
 set domains [dict create]
 foreach inst [$block getInsts] {
     if {![is_scan_flop $inst]} continue
-    set domain [clock_root [[$inst findITerm CLK] getNet]]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set domain [clock_root $clock_net]
     if {![dict exists $scan_chains $domain]} { error "scan: [$inst getName] is clocked by '$domain', which has no chain" }
     lassign [$inst getLocation] x y
     set falling [string match SDFL* [[$inst getMaster] getName]]
-    dict lappend domains $domain [list $inst $x $y $falling]
+    set gated [expr {[llength [$clock_net getBTerms]] == 0}]
+    dict lappend domains $domain [list $inst $x $y $falling [expr {$gated ? [$clock_net getName] : ""}]]
+}
+
+# the flops behind one clock gate follow each other, at the place of the first of them, since
+# a chain that steps between gated and ungated flops at every few flops needs a hold buffer at
+# each step: their clocks arrive tens of ps apart
+proc group_by_gate {order} {
+    set members [dict create]
+    foreach flop $order {
+        set gate [lindex $flop 4]
+        if {$gate ne ""} { dict lappend members $gate $flop }
+    }
+    set grouped {}
+    set placed [dict create]
+    foreach flop $order {
+        set gate [lindex $flop 4]
+        if {$gate eq ""} {
+            lappend grouped $flop
+        } elseif {![dict exists $placed $gate]} {
+            dict set placed $gate 1
+            lappend grouped {*}[dict get $members $gate]
+        }
+    }
+    return $grouped
+}
+
+# a flop whose value after reset is known, where the level asks for it and the tool can tell
+proc known_after_reset {inst} {
+    global scan_end_reset
+    if {![info exists scan_end_reset] || !$scan_end_reset} { return 1 }
+    if {![llength [info procs reset_register]]} { error "scan: no way to tell a register with a reset" }
+    return [reset_register $inst]
 }
 
 proc snake {flops up} {
@@ -97,15 +130,20 @@ dict for {domain ports} $scan_chains {
         set region [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
         set half [expr {[llength $region] / 2}]
         set order [concat [snake [lrange $region 0 $half-1] 1] [snake [lrange $region $half end] 0]]
+        if {[info exists scan_gate_groups] && $scan_gate_groups} { set order [group_by_gate $order] }
         set order [concat [lsearch -all -inline -index 3 $order 1] [lsearch -all -inline -index 3 $order 0]]
         set order [lmap flop $order { lindex $flop 0 }]
 
-        # the last flop must not be a synchronizer's first stage
+        # the last flop drives scan_out in the functional mode too, so it must be known after
+        # reset and must not be a synchronizer's first stage
         set last [expr {[llength $order] - 1}]
-        while {$last > 0 && [is_sync_first_stage [lindex $order end] $domain]} {
-            set order [linsert [lrange $order 0 end-1] end-1 [lindex $order end]]
+        while {$last > 0} {
+            set candidate [lindex $order $last]
+            if {![is_sync_first_stage $candidate $domain] && [known_after_reset $candidate]} break
             incr last -1
         }
+        if {$last == 0} { error "scan: chain $chain of $domain has no flop that may end it" }
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
         # scan_in to the first flop, each output to the next scan input, the last to scan_out
         set bit [lindex $ports $chain]

@@ -67,10 +67,14 @@ set place_density 0.60
 # routes around the monitor site's corners overflowed while the placer saw no congestion there
 set place_congestion_aim 0.9
 # the egress muxes beside the issue pins overflowed M4 at global route
-set place_padding {u_egress.* 1}
+set place_padding {u_egress.* 1 u_admission.u_park/* 1}
 
-# chains 8 and 9 on clk and 10 on apb_clk; 0 to 7 pass through to the slices
+# chains 8 and 9 on clk and 10 on apb_clk; 0 to 7 pass through to the slices. the flops
+# behind each clock gate are stitched together, and each chain ends on a register with a
+# reset, since command-word registers have none and scan_out is seen in the functional mode
 set scan_chains {clk {8 9} apb_clk {10}}
+set scan_gate_groups 1
+set scan_end_reset 1
 
 # clock tree of BUFx12 class; the slices' registers sit behind their own tree, whose
 # latency the slice views give, and the tree builder balances the top's registers to it
