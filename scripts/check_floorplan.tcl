@@ -22,7 +22,7 @@ set targets {
         aspect {1.0 0.05}
         pins {{req* top {M3 M5} 0.0 1.0} {iss* bottom {M3 M5} 0.0 1.0} {apb_* left {} 0.0 1.0} {scan_* left {} 0.0 1.0}
               {clk left {} 0.0 1.0} {rst_n left {} 0.0 1.0}}
-        facing {fakeram_256x64 pair mbr_slice band}
+        facing {fakeram_256x64 middle mbr_slice band}
         orient {u_slice0 R0 u_slice1 MY u_slice2 MX u_slice3 R180}
         channel {mbr_slice 12.0}
         keepout {12.0 6.0 20.0 20.0 M1 M7}

@@ -87,19 +87,20 @@ foreach row [$block getRows] {
     odb::dbRow_create $block ${name}_east $row_site $east_lx $row_ly $orient HORIZONTAL $east_sites $site_step
 }
 
-# park SRAMs, centred in the band, the first a channel east of the site and the second flush with the core's east edge
+# park SRAMs, one above the other and flush with the core's east edge, so that the park logic
+# between the site and them has every layer free for its wires to the west of the band.
 # multiples of 2.16 um from the die's origin keep the SRAM pins on M4 tracks and the macros on row edges
 set step 2.16
 set park [$db findMaster $macro_master]
 set park_width [um [$park getWidth]]
 set park_height [um [$park getHeight]]
-set park_y [expr {ceil(($band_ly + ($band_height - $park_height) / 2) / $step) * $step}]
-set park_x [list \
-    [expr {$core_lx + ceil(($site_ux + $park_channel + $macro_halo - $core_lx) / $site_width) * $site_width}] \
-    [expr {$core_lx + floor(($core_ux - $park_width - $core_lx) / $site_width) * $site_width}]]
-foreach {name orientation} $park_macros x $park_x {
+set park_x [expr {$core_lx + floor(($core_ux - $park_width - $core_lx) / $site_width) * $site_width}]
+set park_low [expr {ceil(($band_ly + $macro_halo) / $step) * $step}]
+set park_high [expr {floor(($band_uy - $macro_halo - $park_height) / $step) * $step}]
+if {$park_high < $park_low + $park_height + 2 * $macro_halo} { error "floorplan: the band is too low for the two park SRAMs" }
+foreach {name orientation} $park_macros y [list $park_low $park_high] {
     set inst [find_instance $macro_master *${name}*]
-    place_macro -macro_name [$inst getName] -location [list $x $park_y] -orientation $orientation
+    place_macro -macro_name [$inst getName] -location [list $park_x $y] -orientation $orientation
     $inst setPlacementStatus FIRM
 
     # the pins lie on the west edge, east once mirrored: a soft strip beyond the halo there

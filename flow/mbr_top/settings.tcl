@@ -35,18 +35,17 @@ set slice_copies {
 
 # monitor site: lower-left corner east and north of the die's middle, size, blocked layers
 set keepout {12.0 6.0 20.0 20.0 M1 M7}
-set site_ring 1.5
+set site_ring 3.0
 
-# park SRAMs east of the monitor site with the park logic between them, pins toward it
+# park SRAMs at the east edge of the band, u_park0 below u_park1, pins west toward the park
+# logic. With u_park0 between the site and the logic, its obstruction and the site's left
+# the logic's wires to the west only the strip north of the site, which overflowed.
 set macro_master fakeram_256x64
 set park_macros {
-    u_park0 MY
+    u_park0 R0
     u_park1 R0
 }
 set macro_halo 2.0
-# the park logic lies north and south of the site as well, and its wires between the two
-# overflowed the 2 um between the site and the first SRAM: leave a routing channel there
-set park_channel 8.0
 set park_pin_strip 3.0
 
 # requests north and issues south over the channel, alternating M3 and M5;
