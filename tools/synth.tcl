@@ -32,8 +32,13 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # hierarchy
-# unit modules stay as groups of cells for reading paths, logic is optimized across them
-set_keep_hierarchy -all -across -min_size 200
+# unit modules stay as groups of cells for reading paths, logic is optimized across them.
+# SYNTH_UNITS keeps every module apart instead, for the area report by unit.
+if {[info exists ::env(SYNTH_UNITS)] && $::env(SYNTH_UNITS)} {
+    set_keep_hierarchy -all
+} else {
+    set_keep_hierarchy -all -across -min_size 200
+}
 
 read_sdc -read_dir $::env(SIGNOFF_DIR) $::env(SYNTH_SDC)
 
