@@ -81,6 +81,20 @@ $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# the top's cells by unit and by the generate groups of its largest units, from a
+# synthesis that keeps every module apart; a report only, which no stage reads
+AREA_GROUPS := --groups mbr_park=g_window,g_buffer,g_copy --groups mbr_buckets=g_bucket \
+  --groups mbr_registers=g_bucket,g_instance --groups mbr_occupancy=g_slice --sum-index
+AREA_OUT := $(BUILD)/mbr_top/units
+
+.PHONY: area-report
+area-report: $(BUILD)/mbr_top/synth/inputs.md5
+	@mkdir -p $(AREA_OUT)
+	SYNTH_TOP=mbr_top SYNTH_OUT=$(AREA_OUT) SYNTH_FILES=$(BUILD)/mbr_top/synth/files.txt SYNTH_BLACKBOXES="$(BLOCKS_mbr_top)" \
+	  SYNTH_SDC=constraints/mbr_top_func.sdc SYNTH_UNITS=1 $(SYNTH_RUN) > $(AREA_OUT)/synth.log 2>&1 || (tail -20 $(AREA_OUT)/synth.log; exit 1)
+	python3 scripts/area_table.py $(AREA_OUT)/synth.v $(AREA_GROUPS) > $(AREA_OUT)/area.rst
+	@sed -n '1,40p' $(AREA_OUT)/area.rst
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth/synth.v,flow/grid.tcl flow/scan_swap.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/floorplan/floorplan.odb,flow/scan_stitch.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,$(BUILD)/$(level)/place/place.odb)))
