@@ -17,6 +17,11 @@ throttle path, and checked some of them on a cycle model of the
 specification. The model was the reviewer's own and is not part of the
 project.
 
+A fourth round (DR4-1 to DR4-5) reviewed the area pass of release 1.1. A
+reviewer who had no part in the change read the specification and the list of
+area changes before the RTL, worked cases through them and reported five
+faults. Nothing was simulated by the reviewer.
+
 A serious fault loses, duplicates or reorders requests, starves a port or an
 instance, or misses a target of the statement of work. A medium fault costs
 throughput in a case outside the targets, or makes a flow step fail until the
@@ -321,3 +326,43 @@ floorplan is changed.
        choice, a copy leaves it free for a write, and both kinds land three
        edges after the choice.
      - message model
+   * - DR4-1
+     - Chains 8 and 9 end near the south edge, where the last flop could be a
+       bit of an egress FIFO entry, which has no reset. ``scan_out[9]`` would
+       then be X in a four-state run after reset, and would differ from seed
+       to seed.
+     - medium
+     - Each chain of the top ends on a register with a reset (flow setting
+       ``scan_end_reset``).
+     - four-state check on the final netlist in ``make own-checks``
+   * - DR4-2
+     - With the reset of the crossbar output register removed, ``enq_data`` is
+       X from reset to the first request, and the slice's input register
+       takes it at every edge. Whether that X reaches a slice output had not
+       been shown.
+     - medium
+     - The register keeps its reset and loads only at a send.
+     - four-state check on the RTL, synthesized and final netlists, the top's
+       testbench
+   * - DR4-3
+     - The change list said that the count capture is read two edges after it
+       loads. It loads at E + 1 and the sum reads it at E + 2, and a capture
+       loaded at E would hold the epoch before the last.
+     - minor
+     - Wording. The RTL loads the capture at E + 1.
+     - ``test=reweight``
+   * - DR4-4
+     - The change list counted 128 row gates of 64 bits. There are 64 rows,
+       each of 61 bits once the instance field is dropped.
+     - minor
+     - Count corrected.
+     - synthesis report (226 clock gates, from 162)
+   * - DR4-5
+     - Removing the owed mark rests on a request that loses to a release
+       always parking, while the interface's row on slice limits made such a
+       request wait.
+     - minor
+     - The interface follows the specification's outcome table, and the
+       specification gives the argument that the mark can never be set.
+     - the top's testbench, all 16 items passing on the RTL without the mark
+       (``test=park``, ``test=parked`` and ``test=starve`` included)

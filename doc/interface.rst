@@ -278,10 +278,11 @@ behind the other port's head
 new request of an instance whose park queue is      the request parks
 emptied by a release in the same cycle
 a request that fits a slice limit alone but not     the request waits at the head of its ingress buffer and does not park
-together with a release or another instance's
-request in the same cycle
-a release and new traffic on one lane               the release takes the lane; a displaced request gets the lane
-                                                    in the next cycle in which it can proceed, and the two alternate
+together with another instance's new request in
+the same cycle
+a release takes the lane, crossbar FIFO room or     the new request parks
+slice limit that a new request needs to be
+admitted
 two lanes to one slice                              both are written into that slice's crossbar FIFO, lane 0 first
 enqueue and issue on one queue in one cycle         the issue takes the old head; the enqueue sees the updated queue
 issue reads the link of a tail being written        the new link is used (bypass)

@@ -100,19 +100,46 @@ Both resets are active low and are asserted asynchronously. Each passes
 through a two-stage synchronizer (``mbr_reset_sync``) in its domain, which
 clears at once and releases on the second edge. The core's synchronized reset
 is registered once more, and that register (``rst_core_n``) drives the
-synchronous reset of every core register at the top and the ``rst_n`` pin of
-each slice. A slice uses its pin as the reset of its registers without a
-further register, so both levels leave reset at the same edge. Every register
-resets synchronously, since ASAP7 scan flops have no asynchronous reset. The
-synchronizer flops are the only exception.
+synchronous reset of the top's core registers that have a reset and the
+``rst_n`` pin of each slice. A slice uses its pin as the reset of its
+registers without a further register, so both levels leave reset at the same
+edge. Registers with a reset are reset synchronously, since ASAP7 scan flops
+have no asynchronous reset. The synchronizer flops, which have an asynchronous clear,
+are the only exception.
+
+A register of the top that holds only a command word or a field of one, and
+is read only while a flop with a reset marks it as held, has no reset. These
+registers are listed below.
+
+================================= ==================================================
+Register without reset            Read only
+================================= ==================================================
+park head slots and stage rows    while the slot's or row's valid bit is set
+park write buffer words           while the buffer entry is valid
+park copy registers               at the landing of a copy
+crossbar FIFO entries             between the FIFO's read and write pointers
+egress FIFO entries               between the FIFO's read and write pointers
+ingress buffer entries            while the entry is valid
+admission register lane data      while the lane's valid bit is set (the charge
+                                  bits keep their reset)
+re-weighting capture of           at ``E + 2`` by the sum, one edge after it loads
+``cnt_conflict``                  at ``E + 1`` (see Re-weighting)
+================================= ==================================================
+
+Every valid bit, pointer, count, credit counter, configuration and statistics
+register keeps its reset. So does every register on a port of the top
+(``iss*_data`` included) and the crossbar output register on each slice's
+``enq_data`` pins, since the slice's input register takes those pins at every
+edge and they must stay known.
 
 A register (``core_ready``, read as ``STATUS.ready``) samples the
 synchronizer output and ``rst_core_n``. It falls at the first ``clk`` edge after
 ``rst_n`` falls, one edge before the core registers are reset, and rises at the
 first edge at which they run. No initialization follows the reset. Every SRAM
-word that the design reads is qualified by a flop (a non-empty bit, a
-successor-valid bit, a slot valid bit or a park queue count), so no SRAM is
-cleared.
+word that the design reads, and every register without a reset, is qualified
+by a flop with a reset (a non-empty bit, a successor-valid bit, a slot or entry
+valid bit, a FIFO pointer or a park queue count), so no SRAM is cleared and
+those registers may hold any value after the reset.
 
 Edges are counted from the rise of ``rst_n``, edge 1 being the first rising
 edge of ``clk`` after it. The table gives the edges as measured in simulation.
@@ -154,8 +181,8 @@ No port accepts a transfer while the logic behind it is in reset.
   is reset by the same ``rst_n``.
 * ``iss*_credit`` is ignored while the core is in reset, since the credit
   counters are held at zero.
-* The slices' ports and the top's registers on the other side of them are
-  reset at the same edge.
+* The slices' ports and the top's registers with a reset on the other side of
+  them are reset at the same edge.
 * While the core is not ready, the APB bridge ends every access with
   ``apb_pslverr`` high and read data 0 and raises no request to the core. An
   access whose request is up when ``core_ready`` falls ends the same way.
@@ -179,8 +206,10 @@ Reset of one domain
 A reset of the core domain alone clears every request in the regulator (ingress
 buffers, park queues, crossbar and egress FIFOs, slice queues and window), sets
 the token levels to the reset cap, and returns every counter and every
-core-side register to its reset value. The issue credit counters are zero
-until the controller returns its credits. The APB domain keeps running.
+core-side register that has a reset to its reset value. The registers without
+a reset keep their contents, which no valid bit then marks. The issue credit
+counters are zero until the controller returns its credits. The APB domain
+keeps running.
 
 A reset of the APB domain alone leaves the access in progress without a
 response while it lasts. A write whose request had reached the core may or may
@@ -200,10 +229,13 @@ Reset           Minimum                                  Clock during it
 The core reset must clear the following.
 
 * The core registers. ``rst_core_n`` falls at the first edge after ``rst_n``
-  falls and every register is reset at the second. Clock gate enables are
-  forced on while ``rst_core_n`` is low, so gated banks see that edge too.
-* The pipelines. Every pipeline register is reset at that same edge, and an
-  SRAM read in flight returns data that no valid flop accepts.
+  falls and every register with a reset is reset at the second. The enables
+  of the clock gates in front of those registers are forced on while
+  ``rst_core_n`` is low, so gated banks see that edge too.
+* The pipelines. Every valid bit and pointer of a pipeline is reset at that
+  same edge. An SRAM read in flight then returns data that no valid flop
+  accepts, and a data register without a reset is not read until a write
+  marks it as held.
 * The credit loops between the top and the slices. Both ends are reset by the
   same ``rst_core_n`` at the same edge, to full counts on the sender's side and
   empty buffers on the receiver's, so no credit is in flight afterwards.
@@ -302,8 +334,11 @@ The charges are applied from the admission register, one edge after the
 decision. Each bucket stores its level before those charges, and the level
 that the test and ``BUCKET_LEVEL`` see is the stored value less the charges
 still in the admission register, which is the level of the formula above. A
-flop per bucket records whether the stored value holds at least 16 sectors,
-which keeps the wide compare off the token test.
+``BUCKET_LEVEL`` read forms that difference once, for the addressed bucket
+alone, so one subtractor serves the 32 buckets without a change in the value
+read or the cycle in which it is returned. A flop per bucket records whether
+the stored value holds at least 16 sectors, which keeps the wide compare off
+the token test.
 
 While regulation is off (``CTRL[0]`` = 0, the reset value) every token test
 passes, nothing is charged and every level is loaded with its cap at each
@@ -359,9 +394,8 @@ new request of an instance with a non-empty park queue parks.
 Lanes are filled in judging order. With two releases, both lanes carry
 releases. With one, lane 0 carries it and lane 1 the first new request that
 fits beside it. Without releases, the older new request takes lane 0 and the
-other lane 1. A port that is owed a lane (see Lane ownership) puts its new
-requests ahead of the releases, and a release may then take the lane that is
-left.
+other lane 1. A new request for which the releases leave no lane parks (see
+Lane ownership).
 
 Outcome of a new request
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -387,8 +421,8 @@ held             it would park, and its park queue holds 64 entries, or it
 held             it would be admitted, and no lane is left for it or its
                  crossbar FIFO has no room, with no release in the cycle
 held             it would be admitted alone, but a slice limit is exceeded
-                 together with a request of another instance in the same
-                 cycle
+                 together with a new request of another instance in the
+                 same cycle
 held             an earlier candidate of its instance is held in this cycle
 admitted         none of the above
 ================ ============================================================
@@ -436,17 +470,17 @@ Lane ownership
 ~~~~~~~~~~~~~~
 
 A release takes precedence over a new request for a lane, so that parked
-instances are not starved by new traffic. A ready new request that loses its
-lane to a release normally parks. When it cannot park, because its queue or
-the write buffer is full, it is held and its port is marked owed. In the next
-cycle in which the owed port's request can be admitted, it goes ahead of the
-releases, and the mark is cleared. Under continuous releases and new traffic a
-lane thus alternates between the two, and neither side starves.
+instances are not starved by new traffic. A new request that would be
+admitted but loses its lane, its crossbar FIFO room or a slice limit to a
+release parks.
 
-With the park window the owed case does not arise. A request that would be
-admitted has an empty park queue, so when it loses its lane it always enters
-its window. The message model never reaches the owed mark, and no bench test
-sets it. The mark and its priority are kept in the RTL as a guard.
+Such a request can always park. A request that would be admitted has an empty
+park queue, and an empty queue has no refill on its way, so both park tests
+pass (the queue has room for one and the window has room). For the second
+request of a cycle the same holds with room for two when the first request of
+its instance parks. A request that loses to a release is therefore never
+held. An owed mark, which would give a held request its lane ahead of the
+releases in a later cycle, could never be set and is not part of the design.
 
 Park queues
 -----------
@@ -461,23 +495,35 @@ entry to be written). The count is ``tail - read``. The entries from ``read``
 to ``fetch - 1``, at most 10, form the flop window. The entries from
 ``fetch`` to ``tail - 1`` lie in the write buffer or in the park macros.
 
-========================= ====================================================
-Storage                   Use
-========================= ====================================================
-two heads per instance    the two oldest entries, the release candidates
-stage of 8 per instance   the next 8 entries, position ``n`` at row
+========================= ==================================================== ========
+Storage                   Use                                                  Bits
+========================= ==================================================== ========
+two heads per instance    the two oldest entries, the release candidates       61
+stage of 8 per instance   the next 8 entries, position ``n`` at row            61
                           ``n[2:1]`` of bank ``n[0]`` (4 rows a bank)
-write buffer              four entries in flops for all instances, ahead of
+write buffer              four entries in flops for all instances, ahead of    64
                           the SRAMs
-``u_park0``, ``u_park1``  entry ``n`` of instance ``i`` at word
+``u_park0``, ``u_park1``  entry ``n`` of instance ``i`` at word                64
                           ``{i, n[5:1]}`` of ``u_park<n[0]>``
-========================= ====================================================
+========================= ==================================================== ========
 
 Head slot ``b`` of a queue holds the oldest entry whose position has
 ``n[0] = b``, so the two heads hold ``read`` and ``read + 1``. The stage holds
 the positions from ``read + 2`` to ``read + 9``, which fall on 8 different
 rows. The capacity of 64 counts every entry wherever it is held. An entry
 keeps its SRAM word reserved while it is in flops.
+
+The last column gives the bits of the command word that each entry keeps.
+Every entry of queue ``i`` carries instance ``i``, so the head slots and stage
+rows do not store bits 38:36, and the slot outputs supply ``i``. The write
+buffer and the park SRAMs keep the whole word.
+
+Each of the 64 stage rows (8 queues, 2 banks, 4 rows) loads through its own
+clock gate. The gate's enable is the row's write, which is asserted when the
+row is free and a write of the cycle, pushed or landing, is addressed to it.
+The enable does not depend on the park decision, so a row may load a word
+that does not enter the window, and only the row's valid bit marks it as
+held.
 
 Parking
 ~~~~~~~
@@ -882,6 +928,7 @@ Edge      Event
 ========= ==============================================================
 E         slices load ``cnt_conflict`` and clear their counters,
           ``EPOCH_COUNT`` increments
+E + 1     the top captures ``cnt_conflict``
 E + 2     ``CONFLICTS[i]`` is loaded with the sum over the four slices
           (18 bits)
 E + 3     ``WEIGHT[i]`` and ``wgt_value`` are loaded
@@ -938,7 +985,8 @@ these hazards have fixed resolutions:
   (age rule),
 * a younger head while an older request of its instance waits behind the
   other port's head (follow rule),
-* a release and new traffic on one lane (lane ownership),
+* a release and a new request on one lane, crossbar FIFO room or slice limit
+  (the new request parks, see Lane ownership),
 * a new request of an instance whose park queue empties in the same cycle
   (count at the start of the cycle),
 * a head refill that finds its entry in the park write buffer (taken from the
@@ -989,8 +1037,8 @@ park macros                         2, one access per cycle
 =================================== ==============================================
 
 It contains the follow rule, the acceptance age, the lane choice of the design
-with the owed lane, two releases per cycle (also from one instance) and the
-share counters. A request that loses its lane or its FIFO room to a release
+(with the owed mark, see below), two releases per cycle (also from one
+instance) and the share counters. A request that loses its lane or its FIFO room to a release
 parks. A push enters the window only when no entry is beyond it and no refill
 of its queue is on its way, and the second push of an instance needs a second
 free place. The second request of a cycle parks in the write buffer only with
@@ -1027,8 +1075,10 @@ place of the slices. In ``messages`` no request reaches the write buffer. In
 macros refill in one cycle. The times are with four threads, and ``make
 model`` takes about three minutes with both models and their variants.
 
-The owed lane is never used, because a request that would be admitted has an
-empty park queue and can always enter its window when it loses to a release.
+The model was written with the owed mark and never reached it, because a
+request that would be admitted has an empty park queue and can always enter
+its window when it loses to a release (see Lane ownership). This is why the
+mark was taken out of the RTL.
 A variant in which both macros may refill one queue in one cycle must fail
 (counterexample 4), and ``make model`` checks that it does.
 
@@ -1136,8 +1186,11 @@ Tree              Structure
 Register banks that load together are gated through the clock gate wrapper
 (``mbr_clock_gate``): the configuration registers, the window slots' command
 words, the crossbar and egress FIFO entries, and the park write buffer, head
-slots and stage rows. Its test enable is ``scan_en``, so every gated flop shifts in the
-``shift`` mode, and its enable is forced on while ``rst_core_n`` is low.
+slots and stage rows (one gate per row). Its test enable is ``scan_en``, so
+every gated flop shifts in the ``shift`` mode. The enable of a gate in front of
+registers with a reset is forced on while ``rst_core_n`` is low. The gates of
+the registers without a reset (see Reset sequence) open only when those
+registers load.
 
 The APB bridge crosses between ``apb_clk`` and ``clk`` with a four-phase
 handshake (request rises, acknowledge rises, request falls, acknowledge falls).
@@ -1170,10 +1223,18 @@ The top passes each slice's ``scan_in`` and ``scan_out`` to its own scan pins.
 The reset synchronizer flops have an asynchronous clear and are not scanned.
 In scan mode ``mbr_reset_sync`` passes the reset pin straight to its output,
 so the tester controls the reset, and ``rst_n`` and ``apb_rst_n`` are held high
-during shift. Because every other register resets synchronously, shifting is
-not disturbed by the reset logic. ``scan_en`` enters on the west edge and is
+during shift. No other register has an asynchronous reset. A register with a
+reset takes it through its data input, which the scan multiplexer bypasses
+while ``scan_en`` is high, and the others have none, so shifting is not
+disturbed by the reset logic. ``scan_en`` enters on the west edge and is
 buffered as a tree to every scan flop and clock gate. It is timed in the
 ``shift`` mode at 10 ns and held at 0 in the ``func`` mode.
+
+Each of the top's chains 8 to 10 ends on a register with a reset. In the
+``func`` mode ``scan_out`` is still the output of the chain's last flop, and it
+must be known after the reset. The flops behind each clock gate are stitched
+one after another, because a chain that steps between gated and ungated flops
+needs a hold buffer at each step.
 
 Budgets
 -------
@@ -1348,6 +1409,16 @@ slice, W = 16  20,000         19,194 at the RTL freeze
 top, own logic 44,000         43,337 at the RTL freeze
 total          124,000        120,113 at the RTL freeze, four slices and top
 ============== ============== ==============================================
+
+In release 1.0 the top's own logic synthesized to 59,018 cells and 13,792
+registers, after the park window added its flops. The area passes of release
+1.1, which change nothing at the ports, bring it to 48,397 cells and 13,544
+registers (commit 40c5272): the command-word registers lose their resets, the
+stage rows load through clock gates, the window keeps 61 bits of each word and
+the token flags come from one subtraction. The plan for the top remains 44,000
+cells. Most of what is left is storage that this specification asks for and
+the multiplexers over it (the window, the FIFOs, the statistics and the APB
+read path).
 
 RTL freeze
 ----------
