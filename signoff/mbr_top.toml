@@ -91,6 +91,11 @@ from = ["u_registers.read_data"]
 to = ["u_apb.apb_prdata"]
 reason = "held while the acknowledge is high, and loaded once the synchronized acknowledge is seen"
 
+# release 1.1: the top's own logic within the specification's plan of cells at synthesis
+[[goal]]
+figure = "synth_cells"
+max = 44000
+
 # unread inputs
 [[allow]]
 what = "unread_input"
