@@ -83,9 +83,11 @@ reports, with extracted wires:
    ff hold wns 10.243244171142578 tns 0.0
    router violations: 0
 
-make slice-budgets on the routed top of trial 6 found all 24 groups within
-540 ps, the worst being ``u_slice3``'s control group at 463.3 ps and
-``u_slice1``'s issue side at 453.3 ps (release 1.0: 534.0 ps).
+make slice-budgets on the routed top found all 24 groups within 540 ps, the
+worst being ``u_slice1``'s issue side at 507.6 ps, through the enable of an
+egress FIFO entry's clock gate, and its control group at 502.2 ps (release
+1.0: 534.0 ps on the issue side). On the routed top of trial 6 the worst had
+been 463.3 ps.
 
 ======================================== ============ ============
 Figure                                   Release 1.0  Trial 10

@@ -6,40 +6,49 @@ sign-off command's where the stage is "sign-off", else the flow's own report
 at SS (setup) and the worst corner (hold). Records of the runs are beside this
 table.
 
-============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
-Run                           Commit    Stage      WNS (ps)  TNS (ns) Hold (ps) Overflow   DRC       Area (um2)   Record
-============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
-slice synthesis, W = 32       7bb2641   synthesis  --        --       --        --         --        5,188        first_synthesis.rst
-top synthesis                 273686a   synthesis  -161      --       --        --         --        8,237        first_synthesis.rst
-slice synthesis, W = 16       580e5c8   synthesis  --        --       --        --         --        3,768        first_synthesis.rst
-slice placement, W = 32       51ea511   placement  +55.1     0        -4.2      0          --        4,688 cells  slice_place_w32.rst
-top placement, trial views    7ce4d8e   placement  +43.8     0        +22.2     59 tracks  --        9,149 cells  top_place_trial.rst
-slice sign-off 1              e4fca8e   sign-off   +36.0     0        +14.3     0          0         3,212 cells  mbr_slice_signoff_1.rst
-slice grid for IR drop        60c347c   sign-off   +40.2*    0        +14.8*    0          0         3,212 cells  mbr_slice_ir.rst
-slice sign-off 2, pins on M3  9c0a3a1   sign-off   +35.1     0        +14.8     0          0         3,216        mbr_slice_signoff_2.rst
-top sign-off 1                9c0a3a1   sign-off   +44.8     0        +12.8     0          0         53,968 cells mbr_top_signoff_1.rst
-slice sign-off 3              1edb697   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_3.rst
-top sign-off 3                1edb697   sign-off   +37.7     0        +12.1     0          0         7,958        signoff_3.rst
-flat timing, both levels      1edb697   sign-off   +13.2     0        +12.1     --         --        --           signoff_3.rst
-own checks 1                  1edb697   own checks +13.2     0        +12.1     --         --        --           own_checks_1.rst
-slice sign-off 4              84172ef   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_4.rst
-top sign-off 4                84172ef   sign-off   +37.7     0        +12.1     0          0         7,958        signoff_4.rst
-own checks 2                  84172ef   own checks +13.2     0        +12.1     --         --        --           own_checks_2.rst
-top, window 18, gated rows    c8473b8*  global rt  -659.8    -868.3   -195.9    15,657 tr  --        61,166 cells closure_1.rst
-top, window 18, enables       c8473b8*  route      +45.2     0        +12.7     --         --        73,125 cells closure_1.rst
-top, window 10                c8473b8   route      +35.4     0        +11.8     --         --        59,018 cells closure_1.rst
-slice sign-off 5              0eba60e   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_5.rst
-top sign-off 5                0eba60e   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_5.rst
-own checks 3                  0eba60e   own checks +52.9     0        +12.0     --         --        --           signoff_5.rst
-top sign-off 6                14fad22   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_6.rst
-slice sign-off 7              0932039   sign-off   +35.1     0        +14.8     0          0         3,216        signoff_7.rst
-top sign-off 7                0932039   sign-off   +52.9     0        +12.0     0          0         11,378       signoff_7.rst
-own checks 4                  0932039   own checks +52.9     0        +12.0     --         --        --           signoff_7.rst
-slice release 1.0             7768c26   sign-off   +35.1     0        +14.8     0          0         3,216        release_1_0.rst
-top release 1.0               7768c26   sign-off   +52.9     0        +12.0     0          0         11,378       release_1_0.rst
-own checks 5                  7768c26   own checks +52.9     0        +12.0     --         --        --           release_1_0.rst
-============================= ========= ========== ========= ======== ========= ========== ========= ============ ==========================
+============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
+Run                           Commit    Stage      WNS (ps)  TNS (ns) Hold (ps) Overflow   DRC       Cells    Area (um2) Record
+============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
+slice synthesis, W = 32       7bb2641   synthesis  --        --       --        --         --        --       5,188      first_synthesis.rst
+top synthesis                 273686a   synthesis  -161      --       --        --         --        --       8,237      first_synthesis.rst
+slice synthesis, W = 16       580e5c8   synthesis  --        --       --        --         --        --       3,768      first_synthesis.rst
+slice placement, W = 32       51ea511   placement  +55.1     0        -4.2      0          --        4,688    --         slice_place_w32.rst
+top placement, trial views    7ce4d8e   placement  +43.8     0        +22.2     59 tracks  --        9,149    --         top_place_trial.rst
+slice sign-off 1              e4fca8e   sign-off   +36.0     0        +14.3     0          0         3,212    --         mbr_slice_signoff_1.rst
+slice grid for IR drop        60c347c   sign-off   +40.2*    0        +14.8*    0          0         3,212    --         mbr_slice_ir.rst
+slice sign-off 2, pins on M3  9c0a3a1   sign-off   +35.1     0        +14.8     0          0         --       3,216      mbr_slice_signoff_2.rst
+top sign-off 1                9c0a3a1   sign-off   +44.8     0        +12.8     0          0         53,968   --         mbr_top_signoff_1.rst
+slice sign-off 3              1edb697   sign-off   +35.1     0        +14.8     0          0         --       3,216      signoff_3.rst
+top sign-off 3                1edb697   sign-off   +37.7     0        +12.1     0          0         --       7,958      signoff_3.rst
+flat timing, both levels      1edb697   sign-off   +13.2     0        +12.1     --         --        --       --         signoff_3.rst
+own checks 1                  1edb697   own checks +13.2     0        +12.1     --         --        --       --         own_checks_1.rst
+slice sign-off 4              84172ef   sign-off   +35.1     0        +14.8     0          0         --       3,216      signoff_4.rst
+top sign-off 4                84172ef   sign-off   +37.7     0        +12.1     0          0         --       7,958      signoff_4.rst
+own checks 2                  84172ef   own checks +13.2     0        +12.1     --         --        --       --         own_checks_2.rst
+top, window 18, gated rows    c8473b8*  global rt  -659.8    -868.3   -195.9    15,657 tr  --        61,166   --         closure_1.rst
+top, window 18, enables       c8473b8*  route      +45.2     0        +12.7     --         --        73,125   --         closure_1.rst
+top, window 10                c8473b8   route      +35.4     0        +11.8     --         --        59,018   --         closure_1.rst
+slice sign-off 5              0eba60e   sign-off   +35.1     0        +14.8     0          0         --       3,216      signoff_5.rst
+top sign-off 5                0eba60e   sign-off   +52.9     0        +12.0     0          0         --       11,378     signoff_5.rst
+own checks 3                  0eba60e   own checks +52.9     0        +12.0     --         --        --       --         signoff_5.rst
+top sign-off 6                14fad22   sign-off   +52.9     0        +12.0     0          0         --       11,378     signoff_6.rst
+slice sign-off 7              0932039   sign-off   +35.1     0        +14.8     0          0         --       3,216      signoff_7.rst
+top sign-off 7                0932039   sign-off   +52.9     0        +12.0     0          0         --       11,378     signoff_7.rst
+own checks 4                  0932039   own checks +52.9     0        +12.0     --         --        --       --         signoff_7.rst
+slice release 1.0             7768c26   sign-off   +35.1     0        +14.8     0          0         21,899   3,216      release_1_0.rst
+top release 1.0               7768c26   sign-off   +52.9     0        +12.0     0          0         74,732   11,378     release_1_0.rst
+own checks 5                  7768c26   own checks +52.9     0        +12.0     --         --        --       --         release_1_0.rst
+top by unit, release 1.0      f0810d4   synthesis  --        --       --        --         --        65,591   9,299      area_1.rst
+top, first area pass          88854be   global rt  -4.2      --       -21.9     589        --        70,803   10,908     closure_2.rst
+top, chains by clock gate     026b754   global rt  +18.2     0        +4.2      288        --        59,554   10,003     closure_2.rst
+top, token flags              40c5272   global rt  +11.8     0        +7.1      692        --        58,731   9,898      closure_2.rst
+top, park SRAMs stacked       da0a0d5*  global rt  +19.9     0        +5.6      115        --        57,596   9,800      closure_2.rst
+top by unit, area passes      40c5272   synthesis  --        --       --        --         --        52,726   8,035      area_1.rst
+top, density 0.52             244afcb   route      +38.0     0        +10.2     58         0         57,404   9,740      closure_2.rst
+============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
-in the park queue's stage. Figures marked * are the flow's own final report, where the sign-off run
+in the park queue's stage (c8473b8) or, for release 1.1, working copies on top
+of that commit with the change of the row (da0a0d5). Cells are those of the
+stage's netlist without fill and taps, and the area is their cell area. Figures marked * are the flow's own final report, where the sign-off run
 ran only the power, drop, grid, routing and DRC checks.
