@@ -1341,8 +1341,9 @@ Top
 The top places the four slices in two rows and two columns, mirrored so that
 every slice's pin window faces the band between the rows and the channel
 between the columns. The band carries the top's logic, placed by the global
-placer without regions, and the two park SRAMs, which stand east of the
-monitor site with the park logic between them. Requests enter over the channel
+placer without regions, and the two park SRAMs, which stand one above the
+other at the band's east edge with their pins west, so that the park logic
+lies between the monitor site and them. Requests enter over the channel
 on the north edge and issues leave over it on the south edge, so the northern
 slices' issue traffic crosses the band to the egress. The monitor site lies
 12 um east and 6 um north of the die center and blocks cells and M1 to M7.
