@@ -22,16 +22,16 @@ mbr_top,bench_latency_slice1,9
 mbr_top,bench_latency_slice2,9
 mbr_top,bench_latency_slice3,9
 mbr_top,bench_parked_issue_per_kcycle,1998
-mbr_top,cell_area_um2,11378
+mbr_top,cell_area_um2,9740.01
 mbr_top,core_area_um2,57310.1
 mbr_top,die_area_um2,58349.2
 mbr_top,excepted_endpoints,260
 mbr_top,exceptions,16
-mbr_top,hold_slack_ns,0.011991
+mbr_top,hold_slack_ns,0.010248
 mbr_top,max_delays_ns,11.111
 mbr_top,period_ns,1.111
-mbr_top,power_mw,79.4056
-mbr_top,setup_slack_ns,0.052879
-mbr_top,synth_cells,59012
-mbr_top,timed_endpoints,57012
-mbr_top,wire_length_um,659352
+mbr_top,power_mw,72.4186
+mbr_top,setup_slack_ns,0.049437
+mbr_top,synth_cells,48391
+mbr_top,timed_endpoints,56148
+mbr_top,wire_length_um,569052
