@@ -10,10 +10,10 @@ own floorplan is given in *Specification of the memory bandwidth regulator*,
 section Floorplan.
 
 Coordinates are in micrometers from the lower-left corner of the die and give
-the lower-left corner of each placed object. The figures come from the routed
-top of commit 9c0a3a1, which reads the views of the routed slice. The SRAMs
-have typical timing views only, which stand at every corner, so every timing
-figure here is an estimate.
+the lower-left corner of each placed object. Unless another run is named, the
+figures come from the routed top of commit 244afcb, which reads the views of
+the routed slice. The SRAMs have typical timing views only, which stand at
+every corner, so every timing figure here is an estimate.
 
 Die and core
 ------------
@@ -78,42 +78,65 @@ widened the channel to 12.006.
 
 Soft placement blockages keep the global placer out of the channel, since hard
 ones would leave the taps of its rows without a place. Port buffering and
-timing repair later place cells in its rows, 201 in the north half and 315 in
+timing repair later place cells in its rows, 274 in the north half and 291 in
 the south half.
 
 The band runs from y 75.60 to 171.72 (96.12 high, 356 rows) across the whole
-core. Its content is 7,991 um2 of cells after routing (7,417 after placement)
-and the two park SRAMs (1,404 um2). That content would fit a band of 84.78
-(314 rows) at 48%, but the height is set by the wiring north of the monitor
+core. Its content is 9,740 um2 of cells after routing (9,361 after placement)
+and the two park SRAMs (1,404 um2). That content would fill 57% of a band of
+84.78 (314 rows), but the height is set by the wiring north of the monitor
 site. The pin window of ``u_slice1`` lies partly above the site, and the
 wiring to it and to the ingress shares the strip between the site's north edge
 and the band's north edge. With the site's north edge 26 above the die center,
-the strip is half the band height less 26:
+the strip is half the band height less 26. The overflow is in tracks, as the
+global route at the end of placement and the global route stage leave it.
 
-================ ============ ==================================================
-Band height      Strip        Overflow
-================ ============ ==================================================
-84.78 (314 rows) 16.39        163 tracks at placement (trial placement of
-                              commit 7ce4d8e, not kept)
-96.12 (356 rows) 22.06        43 tracks at placement, 197 after global route
-================ ============ ==================================================
+================ ====== ============================================ ========= ============
+Band height      Strip  Layout                                       Placement Global route
+================ ====== ============================================ ========= ============
+84.78 (314 rows) 16.39  trial placement of commit 7ce4d8e, not kept  163       --
+96.12 (356 rows) 22.06  commit 9c0a3a1                               43        197
+96.12 (356 rows) 22.06  release 1.0 (commit 7768c26)                 72        246
+96.12 (356 rows) 22.06  commit 244afcb                               0         58
+================ ====== ============================================ ========= ============
 
-The band holds its content at a density of 42.6%, the monitor site excluded.
-At this height the overflow no longer lies north of the site. At placement it
-lies along the site's south edge and on toward the park SRAMs (x 130 to 185, y
-128 to 135). After global route most of it lies in the band's south strip on
-both sides of the channel (x 98 and x 120 to 145, y 77 to 95), where the egress
-logic feeds the issue pins, and around the site's south-east corner toward
-``u_park0``. The router clears all of it, and the routed top has no
-violations.
+The band holds its content at a density of 50.5%, the monitor site excluded
+(42.6% in the layout of commit 9c0a3a1). The global placer aims at a density
+of 0.52, for which the logic has left room since the area passes, and the
+cells of the park logic, like those of the egress logic, carry one site of
+padding on each side. At 0.6, the aim until commit 244afcb, the park logic
+packed against the monitor site and the global route overflowed by 112
+tracks (trial 6 of runs/closure_2.rst).
+
+At this height the overflow no longer lies north of the site. The placement
+of commit 244afcb ends its global route without overflow. After global route
+58 tracks on 54 gcell edges remain, most of them on M4 (34) and M6 (14), and
+all within 18 of the monitor site, where the stage's congestion report places
+them:
+
+============================================= ============ ============ ======
+Where                                         x            y            Tracks
+============================================= ============ ============ ======
+below the site's south-east corner            146 to 150   118 to 129   26
+below the site's middle and south-west corner 130 to 142   126 to 129   11
+at and north of the site's north-west corner  129 to 131   149 to 157   13
+elsewhere around the site                     136 to 158   112 to 168   8
+============================================= ============ ============ ======
+
+The router clears all of it, and the routed top has no violations. In the
+layout of commit 9c0a3a1 most of the overflow after global route lay in the
+band's south strip on both sides of the channel (x 98 and x 120 to 145, y 77
+to 95), where the egress logic feeds the issue pins, and around the site's
+south-east corner toward ``u_park0``, which then stood east of the site.
 
 Monitor site
 ------------
 
 The site is 20 x 20, from (129.963, 129.66) to (149.963, 149.66), with its
 lower-left corner 12 east and 6 north of the die center (117.963, 123.66). It
-blocks placement and routing on M1 to M7, and a soft blockage 1.5 wide around
-it keeps the placer from packing cells against its edges. The rows that cross
+blocks placement and routing on M1 to M7, and a soft blockage 3.0 wide around
+it (1.5 until commit da0a0d5) keeps the placer from packing cells against its
+edges, whose gcells the site's obstruction already narrows. The rows that cross
 it are split into a west part and an east part, so that no tap cell lands in
 it. The M8 and M9 straps pass over it.
 
@@ -123,18 +146,29 @@ Park SRAMs
 ============ ================== ============ ===============================
 Instance     Origin             Orientation  Size
 ============ ================== ============ ===============================
-u_park0      (160.002, 103.68)  MY           16.72 x 42.0, ``fakeram_256x64``
-u_park1      (218.106, 103.68)  R0           16.72 x 42.0, ``fakeram_256x64``
+u_park0      (218.106, 77.76)   R0           16.72 x 42.0, ``fakeram_256x64``
+u_park1      (218.106, 127.44)  R0           16.72 x 42.0, ``fakeram_256x64``
 ============ ================== ============ ===============================
 
-Both are centered in the band height and moved up to the next 2.16 step
-(from 102.66 to 103.68), which keeps their pins on M4 tracks. ``u_park0``
-stands a routing channel (8.0) and one halo (2.0) east of the monitor site,
-because the park logic's wires between the site and the SRAM overflowed a
-bare halo. ``u_park1`` stands flush with the core's east edge, on the last
-site that holds it. Their pins face each other, and the park logic lies
-between them. A soft blockage 3.0 wide beyond the halo on each pin side leaves
-the tracks of the pins' M4 escapes free of cells.
+The instances are ``u_admission.u_park/u_park0/u_macro`` and
+``u_admission.u_park/u_park1/u_macro``. Both stand flush with the core's east
+edge, on the last site that holds them, one above the other. ``u_park0`` is
+placed on the lowest 2.16 step that leaves a halo (2.0) above the band's south
+edge and ``u_park1`` on the highest that leaves one below its north edge, which
+keeps their pins on M4 tracks and leaves 7.68 between them. Their pins lie on
+their west edges, toward the park logic, which fills the band between them and
+the monitor site. A soft blockage 3.0 wide beyond the halo on the pin side
+(x 213.106 to 216.106) leaves the tracks of the pins' M4 escapes free of cells.
+
+Until commit da0a0d5 ``u_park0`` stood mirrored (MY) at (160.002, 103.68), a
+routing channel of 8.0 and one halo east of the site, with the park logic
+between it and ``u_park1`` at (218.106, 103.68). The site's obstruction and
+that SRAM's left the park logic's wires to the west of the band only the
+strip north of the site, and the global route overflowed there and over
+``u_park0`` by 288 to 955 tracks in the layout trials of release 1.1
+(runs/closure_2.rst). With both SRAMs stacked at the east edge, the park logic
+reaches the west over every layer, and the overflow fell to about 115 tracks
+before the ring and the density were changed.
 
 Pins
 ----
@@ -142,8 +176,8 @@ Pins
 ========================================= ======= ================== ====== ==================
 Ports                                     Edge    Pins placed in     Pins   Layers as placed
 ========================================= ======= ================== ====== ==================
-``req0_*``, ``req1_*``, ``req_throttle``  north   x 112.04 to 123.92 156    M3 93, M5 63
-``iss0_*``, ``iss1_*``                    south   x 112.04 to 123.92 132    M3 74, M5 58
+``req0_*``, ``req1_*``, ``req_throttle``  north   x 112.04 to 123.92 156    M3 90, M5 66
+``iss0_*``, ``iss1_*``                    south   x 112.04 to 122.70 132    M3 78, M5 54
 APB, scan, clocks, resets                 west    y 75.66 to 171.66  109    M4
 ========================================= ======= ================== ====== ==================
 
@@ -156,8 +190,9 @@ edge 132, so no margin strip is needed to widen either window. The west window
 is the band's height on M4 and holds about 1,000 pins at one per 96 nm.
 
 The request pins lie 75 north of the band, where the ingress registers stand.
-Every request input drives a buffer in the channel's north half, and the
-longest of these nets runs 61 from its pin. The port buffers of the issue
+Every request input drives a buffer in the channel's north half, except
+``req0_data[37]``, whose buffer stands in the band's top row just south of it.
+The longest of these nets runs 79 from its pin. The port buffers of the issue
 outputs stand in the channel's south half.
 
 Power grid and bumps
@@ -210,7 +245,7 @@ That run made half of the slice's 10.93 mV. The six-cut V6 arrays (1.37 ohm)
 added about 1 mV, and the M7, M8 and M9 mesh between the slice's middle and the
 bumps the rest.
 
-The top routes almost no signal on M7 over the slices (0.4 mm of its 44.6 mm of
+The top routes almost no signal on M7 over the slices (0.8 mm of its 46.1 mm of
 M7 wire), so the slices get M7 at half the band's pitch. This halves the
 longest run along the pins for any load, and the pair of straps around the
 middle leaves the check's load point 1.35 from a strap of each net. With the
@@ -242,10 +277,25 @@ M9 at 10.0 and six-cut V6 arrays, dropped 1.56% (10.93 mV) on VDD at
 its place, that layout drops the same 4.75 mV and 4.23 mV at ``u_slice2``.
 
 The figures above are of the fourth sign-off's layout, which did not yet hold
-the park queues' flop window. On the routed top with the window, the fifth
-sign-off (runs/signoff_5.rst) read 0.92% (6.45 mV) on VDD and 0.85%
-(5.92 mV) on VSS, both at the park logic's root clock buffer (x 156.7,
-y 125.0), which leaves 0.68 points of the top's 1.6% share.
+the park queues' flop window. On the routed top of commit 244afcb, sign-off 8
+(runs/signoff_8.rst) reads these drops at the workload's 72.4 mW:
+
+================================= ========================= =========================
+Figure                            VDD                       VSS
+================================= ========================= =========================
+worst drop                        0.68%, 4.77 mV            0.61%, 4.24 mV
+where                             ``u_slice2``, at          ``u_slice2``, at
+                                  (56.538, 38.523)          (56.538, 38.907)
+worst cell of the band            2.64 mV, a clock buffer   2.50 mV, a clock buffer
+                                  at (182.682, 122.85)      at (145.206, 84.78)
+================================= ========================= =========================
+
+This leaves 0.92 points of the top's 1.6% share. The layout of release 1.0
+(commit 7768c26, the same as that of the fifth sign-off) read 0.92% (6.45 mV)
+on VDD and 0.85% (5.92 mV) on VSS in the fifth sign-off (runs/signoff_5.rst)
+and in the release run, both at the park logic's root clock buffer (x 156.7,
+y 125.0). With the smaller park logic the worst point is again the load point
+of ``u_slice2``, as it was on the fourth sign-off's layout with this grid.
 
 Paths between ingress, slices and issue pins
 --------------------------------------------
@@ -263,8 +313,9 @@ slice's ``enq`` pins. Each hop back toward ingress is the worst setup path into
 the next register from the level before it. On the issue side the chain starts
 at the egress register that captures the worst setup path out of the ``iss``
 pins and ends at the issue ports. In the routed top the worst hop into the
-lane register starts at the ingress ``read_slot`` register rather than at a
-data register.
+lane register starts at a control register of the ingress rather than at a
+data register, ``read_slot`` for ``u_slice0`` and ``valid0`` for the other
+copies.
 
 The wire of a side is the sum of the routed lengths of the nets on those worst
 setup paths. A net counts whole, every branch included, so a net that fans out
@@ -274,8 +325,7 @@ Into the ``enq`` pins the delay runs from the launching edge, out of the
 ``iss`` pins it runs to the egress register with its setup time, and each is
 the worst over every pin. The top's share of either is 540 ps. Lengths are in
 micrometers and delays in picoseconds. The table is from ``make
-slice-paths-final`` on the layout of sign-off 5 (commit 0eba60e), whose final
-DEF is that of release 1.0 (commit 7768c26, runs/release_1_0.rst).
+slice-paths-final`` on the routed top of commit 244afcb.
 
 ========== ======= ======= ========= ======= ======= ======= =======
 Slice      Ingress to slice                  Slice to issue pins
@@ -283,20 +333,21 @@ Slice      Ingress to slice                  Slice to issue pins
 \          Stages  Wire    Into      Delay   Stages  Wire    Delay
                            ``enq``
 ========== ======= ======= ========= ======= ======= ======= =======
-u_slice0   3       430     41        183     2       287     316
-u_slice1   3       572     63        239     2       382     534
-u_slice2   3       495     69        226     2       242     300
-u_slice3   3       491     127       275     2       346     475
+u_slice0   3       759     139       263     2       237     339
+u_slice1   3       594     82        256     2       474     508
+u_slice2   3       613     80        244     2       346     268
+u_slice3   3       577     32        162     2       271     382
 ========== ======= ======= ========= ======= ======= ======= =======
 
 With the three edges through the slice, a request to any slice reaches the
 controller at edge 9 without contention, within the specification's bound of
-11 (``test=latency`` gives 9 at every slice on the same commit and in the
-release run). The worst
-issue side is that of ``u_slice1``, 534 ps of its 540 ps share, into the
-enable of an egress FIFO entry's clock gate. The egress FIFO pointers count in
-a Johnson code, so the write decode that took ``u_slice3``'s issue side to
-549 ps in an earlier layout is a single gate. The timing of these paths
+11 (``test=latency`` gives 9 at every slice in sign-off 8, runs/signoff_8.rst,
+as it did in release 1.0). The worst issue side is that of ``u_slice1``, 508 ps
+of its 540 ps share, into the enable of an egress FIFO entry's clock gate. The
+same side took 534 ps on the same kind of path in release 1.0 (commit
+7768c26). The egress FIFO pointers count in a Johnson code, so the write
+decode that took ``u_slice3``'s issue side to 549 ps in an earlier layout is a
+single gate. The timing of these paths
 against the slice's port budgets is given in *Specification of the memory
 bandwidth regulator*, section Budgets.
 
@@ -309,35 +360,44 @@ ideal clocks on the top's extracted wires. It fails where a group exceeds its
 share, 540 ps in ``func`` and 4,000 ps for the scan ports in ``shift``
 (``make slice-budgets-case`` holds the issue side to 200 ps and sees it fail).
 The ``control`` group holds ``epoch``, ``wgt_value``, ``cfg_batch``,
-``rst_n`` and ``cnt_conflict``. Delays are in picoseconds.
+``rst_n`` and ``cnt_conflict``. Delays are in picoseconds, from ``make
+slice-budgets`` on the routed top of commit 244afcb.
 
 ========== ====== ========== ====== ========== ======= =====
 Copy       enq    enq_credit iss    iss_credit control scan
 ========== ====== ========== ====== ========== ======= =====
-u_slice0   183.1  256.4      316.3  232.1      407.0   102.1
-u_slice1   238.9  369.2      534.0  367.1      434.7   138.8
-u_slice2   226.6  259.5      299.6  157.3      446.8   109.2
-u_slice3   275.2  257.3      474.6  223.4      436.4   149.9
+u_slice0   263.2  398.0      338.9  222.3      478.4   78.1
+u_slice1   255.9  408.2      507.6  428.2      502.2   138.8
+u_slice2   244.4  255.5      271.4  163.3      427.3   153.1
+u_slice3   161.7  274.7      381.8  230.5      441.7   158.9
 ========== ====== ========== ====== ========== ======= =====
 
-Every group of every copy is within its share. The conflict counts, whose
-paths took 773 to 836 ps through the re-weighting adder tree before, are now
-captured in a register at the top's side of the pins, so that the ``control``
-group peaks at 446.8 ps (``u_slice2``, on ``rst_n``).
+Every group of every copy is within its share, the 24 groups in ``func`` and
+the 4 scan groups in ``shift``. The worst is the issue side of ``u_slice1`` at
+507.6 ps, 32.4 ps inside its share (534.0 ps in release 1.0). The conflict
+counts, whose paths took 773 to 836 ps through the re-weighting adder tree
+before, are captured in a register at the top's side of the pins, so that the
+``control`` group peaks at 502.2 ps (``u_slice1``, on ``rst_n``). Its worst in
+release 1.0 was 446.8 ps (``u_slice2``).
 
-The fifth sign-off (runs/signoff_5.rst) gave these figures for the whole
-top, from the layout of commit 0eba60e. The release run (runs/release_1_0.rst)
-read the same layout and the same slacks.
+The figures of the whole top below are those of the routed top of commit
+244afcb beside those of release 1.0 (commit 7768c26, runs/release_1_0.rst,
+the layout of the fifth sign-off). Sign-off 8 (runs/signoff_8.rst) gives the
+slacks, the routed wire and the utilization of commit 244afcb. The overflow
+comes from the layout's placement and global route logs, the router
+violations from its router log, and the cells and the SLVT share from its
+final netlist.
 
-================================================= =========================
-Figure                                            Value
-================================================= =========================
-setup WNS (SS, propagated clock)                  +52.9 ps
-hold WNS (FF, propagated clock)                   +12.0 ps
-overflowed tracks at placement                    72
-overflowed tracks after global route              246
-router violations                                 0
-routed signal wire                                659,352 um
-utilization                                       80.2%
-SLVT share, final netlist                         22.9%
-================================================= =========================
+================================================= ============== ==============
+Figure                                            Commit 244afcb Release 1.0
+================================================= ============== ==============
+setup WNS (SS, propagated clock)                  +49.4 ps       +52.9 ps
+hold WNS (FF, propagated clock)                   +10.2 ps       +12.0 ps
+overflowed tracks at placement                    0              72
+overflowed tracks after global route              58             246
+router violations                                 0              0
+routed signal wire                                569,052 um     659,352 um
+utilization                                       77.3%          80.2%
+cells in the final netlist                        57,404         74,732
+SLVT share, final netlist                         16.8%          22.9%
+================================================= ============== ==============

@@ -8,14 +8,20 @@ logic in a band between them. The block has one supply pair (VDD and VSS), two
 clocks and two resets. Its ports, words and registers are given in
 *Interface of the memory bandwidth regulator*.
 
-The figures below come from the hand-off (``make handoff``, whose manifest
-names the layout of each level) unless another run is named. The layouts are
-those of release 1.0 (runs/release_1_0.rst, commit 7768c26), in which both
-levels end in ``SIGNOFF PASS`` with the sign-off command's release bars. Their
-final DEFs are those of sign-off 5 (commit 0eba60e), whose figures some
-sections quote. The SRAM macros
-have typical timing views only, so every timing figure and timing view of the
-block is an estimate.
+The slice's figures come from the hand-off of release 1.0 (``make handoff``,
+whose manifest names the layout of each level), made from the release run
+(runs/release_1_0.rst, commit 7768c26) in which both levels end in ``SIGNOFF
+PASS`` with the sign-off command's release bars. The slice has not changed
+since. The top's own logic has been reduced since that release, and its
+figures come from the routed top of commit 244afcb and from sign-off 8
+(runs/signoff_8.rst), which reads that layout, unless another run is named.
+
+The hand-off views of release 1.0 are those of commit 7768c26. The top's views
+of release 1.1 will come from the release 1.1 run when it is made. Until then
+the figures that only a hand-off gives (the clock arrivals and the reference
+registers of the port budgets) are those of release 1.0. The SRAM macros have
+typical timing views only, so every timing figure and timing view of the block
+is an estimate.
 
 Hand-off
 --------
@@ -80,8 +86,8 @@ Pins
 ======= ===================================================== ======= ================ ===========================
 Edge    Ports                                                 Pins    Layers           Pin centers
 ======= ===================================================== ======= ================ ===========================
-north   ``req0_*``, ``req1_*``, ``req_throttle``              156     M3 93, M5 63     x 112.041 to 123.921
-south   ``iss0_*``, ``iss1_*``                                132     M3 74, M5 58     x 112.041 to 121.185
+north   ``req0_*``, ``req1_*``, ``req_throttle``              156     M3 90, M5 66     x 112.041 to 123.921
+south   ``iss0_*``, ``iss1_*``                                132     M3 78, M5 54     x 112.041 to 122.697
 west    ``clk``, ``rst_n``, ``apb_clk``, ``apb_rst_n``,       109     M4               y 75.66 to 171.66
         ``apb_*``, ``scan_*``
 ======= ===================================================== ======= ================ ===========================
@@ -115,7 +121,7 @@ each direction, setup at SS and hold at SS and FF.
 The chip must balance the block's clock pins against the L2 and the controller
 with the block's insertion delay. The timing models give the delay of each
 tree as a table over the slew at the pin. The port budgets count from the
-registers named below, whose mean arrival is:
+registers named below, whose mean arrival in the hand-off of release 1.0 is:
 
 =========== ========== ========== ==========
 Clock       SS         TT         FF
@@ -131,9 +137,12 @@ The external delay of a port is the part of the period that the chip may use
 outside the block. It counts from the clock arrival at one register of the
 block, named by ``-reference_pin`` in the hand-off's SDC and chosen as the
 register whose arrival lies nearest the mean of its clock's tree at every
-corner. The ``clk`` ports count from
+corner. In release 1.0 the ``clk`` ports count from
 ``u_admission.u_park/g_window[3].g_bank[1].g_row[3].row_data[13]$_SDFFE_PP0P_/CLK``
 and the ``apb_clk`` ports from ``u_apb/apb_prdata[31]$_SDFFE_PP0P_/CLK``. The
+hand-off chooses them anew from the layout that it reads. The first has had no
+reset since the area passes, and is ``row_data[13]$_DFF_P_`` in the netlist of
+commit 244afcb. The
 minimum external delay of every port is 0. Inputs were timed with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
 
@@ -217,10 +226,12 @@ Scan chains
 -----------
 
 The block has 11 scan chains on the west edge. Chain ``k`` runs from
-``scan_in[k]`` to ``scan_out[k]``. The lengths were counted along the scan
-paths of the hand-off's final netlists, from each ``scan_in`` pin through
-buffers and inverters to the next scan input, and each chain ends at its
-``scan_out`` pin.
+``scan_in[k]`` to ``scan_out[k]``. The slice's lengths were counted along the
+scan paths of release 1.0's hand-off netlists, from each ``scan_in`` pin
+through buffers and inverters to the next scan input, and each chain ends at
+its ``scan_out`` pin. The top's lengths are those of the placed top of commit
+244afcb, as the floorplan check counts them. Release 1.0 had 6,859, 6,860 and
+69 flops on chains 8, 9 and 10.
 
 ======= ================ =========== ===================================== ========
 Chain   Level            Clock       Flops                                 Length
@@ -229,10 +240,16 @@ Chain   Level            Clock       Flops                                 Lengt
 2, 3    ``u_slice1``     ``clk``     west half, east half of the slice     1,873
 4, 5    ``u_slice2``     ``clk``     west half, east half of the slice     1,873
 6, 7    ``u_slice3``     ``clk``     west half, east half of the slice     1,873
-8       ``mbr_top``      ``clk``     west half of the top's ``clk`` flops  6,859
-9       ``mbr_top``      ``clk``     east half of the top's ``clk`` flops  6,860
+8       ``mbr_top``      ``clk``     west half of the top's ``clk`` flops  6,735
+9       ``mbr_top``      ``clk``     east half of the top's ``clk`` flops  6,736
 10      ``mbr_top``      ``apb_clk`` APB registers                         69
 ======= ================ =========== ===================================== ========
+
+In each of the top's chains the flops behind one clock gate follow each other,
+since a chain that steps between flops whose clocks arrive tens of ps apart
+needs a hold buffer at every step. Each chain of the top ends on a register
+with a reset, since the chip sees ``scan_out`` in functional use too and the
+command-word registers have no reset.
 
 Shift runs with ``scan_mode`` and ``scan_en`` at 1 and both clocks at 10 ns.
 ``scan_en`` is the test enable of every clock gate, so every gated flop
@@ -275,13 +292,21 @@ its cells and the slices' pins, and each slice 0.4% from its pins to its
 cells. The top's drop is measured with ideal supplies at the bump pads, so the
 drop in the chip's bumps and package lies outside both shares. The slice's
 layout is the one of sign-off 4, which measured 0.25% in it, as did sign-off
-5 and the release run. The release run (runs/release_1_0.rst, commit 7768c26)
-gives the top's drop and the block's power at the workload's activity, with
-each SRAM counted at 2 mW, as sign-off 5 did:
+5 and the release 1.0 run. Sign-off 8 (runs/signoff_8.rst) gives the top's
+drop and the block's power at the workload's activity on the routed top of
+commit 244afcb, with each slice counted at the 13.4 mW of its own run and each
+SRAM at 2 mW, as in release 1.0. The figures of release 1.0
+(runs/release_1_0.rst, commit 7768c26) are given beside them.
 
-* static IR drop of the top, 0.92% (6.45 mV) on VDD and 0.85% (5.92 mV) on
-  VSS, both at the park logic's root clock buffer,
-* power of the block, 79.4 mW at TT.
+=============================== ============================= =============================
+Figure                          Commit 244afcb, sign-off 8    Release 1.0
+=============================== ============================= =============================
+static IR drop of the top, VDD  0.68% (4.77 mV), at           0.92% (6.45 mV), at the park
+                                ``u_slice2``                  logic's root clock buffer
+static IR drop of the top, VSS  0.61% (4.24 mV), at           0.85% (5.92 mV), at the same
+                                ``u_slice2``                  buffer
+power of the block, TT          72.4 mW                       79.4 mW
+=============================== ============================= =============================
 
 Not checked
 -----------
@@ -294,8 +319,10 @@ Not checked
   each direction.
 * The hand-off's timing models against flat timing of the same netlists and
   parasitics. The flat timing of both levels in the own checks of the
-  release run gives setup +52.9 ps at SS and hold +12.0 ps at FF, the same
-  worst slacks as the sign-off of the top.
+  release 1.0 run gave setup +52.9 ps at SS and hold +12.0 ps at FF, the same
+  worst slacks as that release's sign-off of the top. Sign-off 8 reads setup
+  +49.4 ps at SS and hold +10.2 ps at FF on the routed top of commit 244afcb,
+  and the flat timing of release 1.1 comes with its release run.
 * Wiring of the chip over the block. The block was extracted with nothing in
   the gaps of its M8 and M9 straps, and a chip wire there adds capacitance to
   the block's M7 nets that its views do not contain.

@@ -67,8 +67,9 @@ tracks) and a lower density (0.50, 102 tracks) only moved it. A region that
 held the park logic east of the site (trial 9) left the placer with most of
 the park cells crowded against the region's west edge and the route failed,
 so it was dropped. A placement density of 0.52 (trial 10), which the smaller
-design leaves room for, gave the lowest figure, 58 tracks at the site's west
-corners. The target of no overflow before detailed routing is not met, and
+design leaves room for, gave the lowest figure, 58 tracks around the site: 26
+below its south-east corner, 11 below its middle and south-west corner, 13 at
+and north of its north-west corner and 8 scattered. The target of no overflow before detailed routing is not met, and
 stands as a row of signoff/pending. The router clears the rest.
 
 Routed top

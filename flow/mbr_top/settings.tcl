@@ -63,7 +63,7 @@ set bump_pitch 50.0
 set bump_size 16.0
 
 # since the area passes the cells fill half of the free area; at a density of 0.6 the park
-# logic packed against the monitor site's west corners, where the global route overflowed
+# logic packed against the monitor site's corners, where the global route overflowed
 set place_density 0.52
 # routes around the monitor site's corners overflowed while the placer saw no congestion there
 set place_congestion_aim 0.9
