@@ -102,6 +102,13 @@ Unit                  Cells  Change  Main reason
 total                 52,726 -12,865 (6 macros left out)
 ===================== ====== ======= ============================================
 
+The table found no register that synthesis could take as constant, equal or
+unread beyond those it already drops. Two groups hold bits that the position
+of the entry fixes: each egress FIFO stores bit 5 of the command, which is its
+issue port, and bits 7:6, which its slice index and bits 4:3 give, and each
+crossbar FIFO stores bits 7:6 as well. They come to 96 and 32 register bits,
+and were left in place for this release.
+
 What limits the size now is the storage that the specification asks for.
 13,544 registers remain, 4,880 of them in the window, and the multiplexers
 over them (the window's stage and head selects, the release's two 16:1
