@@ -12,7 +12,8 @@ section Floorplan.
 Coordinates are in micrometers from the lower-left corner of the die and give
 the lower-left corner of each placed object. Unless another run is named, the
 figures come from the routed top of commit 244afcb, which reads the views of
-the routed slice. The SRAMs have typical timing views only, which stand at
+the routed slice. The release 1.1 run (runs/release_1_1.rst, commit 3fcf289)
+built the same layout, byte for byte, and gave the same sign-off figures. The SRAMs have typical timing views only, which stand at
 every corner, so every timing figure here is an estimate.
 
 Die and core
@@ -278,7 +279,7 @@ its place, that layout drops the same 4.75 mV and 4.23 mV at ``u_slice2``.
 
 The figures above are of the fourth sign-off's layout, which did not yet hold
 the park queues' flop window. On the routed top of commit 244afcb, sign-off 8
-(runs/signoff_8.rst) reads these drops at the workload's 72.4 mW:
+(runs/signoff_8.rst) and the release 1.1 run read these drops at the workload's 72.4 mW:
 
 ================================= ========================= =========================
 Figure                            VDD                       VSS
@@ -341,8 +342,8 @@ u_slice3   3       577     32        162     2       271     382
 
 With the three edges through the slice, a request to any slice reaches the
 controller at edge 9 without contention, within the specification's bound of
-11 (``test=latency`` gives 9 at every slice in sign-off 8, runs/signoff_8.rst,
-as it did in release 1.0). The worst issue side is that of ``u_slice1``, 508 ps
+11 (``test=latency`` gives 9 at every slice in sign-off 8 and in the release
+1.1 run, as it did in release 1.0). The worst issue side is that of ``u_slice1``, 508 ps
 of its 540 ps share, into the enable of an egress FIFO entry's clock gate. The
 same side took 534 ps on the same kind of path in release 1.0 (commit
 7768c26). The egress FIFO pointers count in a Johnson code, so the write

@@ -8,18 +8,15 @@ logic in a band between them. The block has one supply pair (VDD and VSS), two
 clocks and two resets. Its ports, words and registers are given in
 *Interface of the memory bandwidth regulator*.
 
-The slice's figures come from the hand-off of release 1.0 (``make handoff``,
-whose manifest names the layout of each level), made from the release run
-(runs/release_1_0.rst, commit 7768c26) in which both levels end in ``SIGNOFF
-PASS`` with the sign-off command's release bars. The slice has not changed
-since. The top's own logic has been reduced since that release, and its
-figures come from the routed top of commit 244afcb and from sign-off 8
-(runs/signoff_8.rst), which reads that layout, unless another run is named.
-
-The hand-off views of release 1.0 are those of commit 7768c26. The top's views
-of release 1.1 will come from the release 1.1 run when it is made. Until then
-the figures that only a hand-off gives (the clock arrivals and the reference
-registers of the port budgets) are those of release 1.0. The SRAM macros have
+The figures come from the hand-off of release 1.1 (``make handoff``, whose
+manifest names the layout of each level), made from the release run
+(runs/release_1_1.rst, commit 3fcf289), unless another run is named. In that
+run the slice ends in ``SIGNOFF PASS`` and the top in ``SIGNOFF OPEN``, whose
+one open item is the release's goal of at most 44,000 cells at synthesis. The
+slice's RTL and layout are those of release 1.0 (commit 7768c26), which both
+levels signed off with the release bars. The top's own logic has been reduced
+since that release. Its layout is that of commit 244afcb, which sign-off 8
+(runs/signoff_8.rst) read as well, with the same figures. The SRAM macros have
 typical timing views only, so every timing figure and timing view of the block
 is an estimate.
 
@@ -121,14 +118,17 @@ each direction, setup at SS and hold at SS and FF.
 The chip must balance the block's clock pins against the L2 and the controller
 with the block's insertion delay. The timing models give the delay of each
 tree as a table over the slew at the pin. The port budgets count from the
-registers named below, whose mean arrival in the hand-off of release 1.0 is:
+registers named below, whose arrival in the hand-off of release 1.1 is:
 
 =========== ========== ========== ==========
 Clock       SS         TT         FF
 =========== ========== ========== ==========
-``clk``     268.1 ps   202.9 ps   166.8 ps
-``apb_clk`` 53.5 ps    39.2 ps    31.7 ps
+``clk``     282.5 ps   212.9 ps   174.3 ps
+``apb_clk`` 61.2 ps    44.5 ps    35.5 ps
 =========== ========== ========== ==========
+
+Release 1.0's hand-off gave 268.1, 202.9 and 166.8 ps for ``clk`` and 53.5,
+39.2 and 31.7 ps for ``apb_clk``.
 
 Port budgets
 ------------
@@ -137,12 +137,11 @@ The external delay of a port is the part of the period that the chip may use
 outside the block. It counts from the clock arrival at one register of the
 block, named by ``-reference_pin`` in the hand-off's SDC and chosen as the
 register whose arrival lies nearest the mean of its clock's tree at every
-corner. In release 1.0 the ``clk`` ports count from
-``u_admission.u_park/g_window[3].g_bank[1].g_row[3].row_data[13]$_SDFFE_PP0P_/CLK``
-and the ``apb_clk`` ports from ``u_apb/apb_prdata[31]$_SDFFE_PP0P_/CLK``. The
-hand-off chooses them anew from the layout that it reads. The first has had no
-reset since the area passes, and is ``row_data[13]$_DFF_P_`` in the netlist of
-commit 244afcb. The
+corner. In release 1.1 the ``clk`` ports count from
+``u_admission.u_park/g_window[0].g_bank[0].g_row[3].row_data[0]$_DFF_P_/CLK``
+and the ``apb_clk`` ports from ``u_reset.u_apb_sync.stage2$_DFF_PN0_/CLK``.
+The hand-off chooses them anew from the layout that it reads (in release 1.0
+they were a stage row bit of queue 3 and ``u_apb/apb_prdata[31]``). The
 minimum external delay of every port is 0. Inputs were timed with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
 
@@ -292,14 +291,14 @@ its cells and the slices' pins, and each slice 0.4% from its pins to its
 cells. The top's drop is measured with ideal supplies at the bump pads, so the
 drop in the chip's bumps and package lies outside both shares. The slice's
 layout is the one of sign-off 4, which measured 0.25% in it, as did sign-off
-5 and the release 1.0 run. Sign-off 8 (runs/signoff_8.rst) gives the top's
-drop and the block's power at the workload's activity on the routed top of
-commit 244afcb, with each slice counted at the 13.4 mW of its own run and each
+5 and the release 1.0 and 1.1 runs. The release 1.1 run and sign-off 8 give
+the top's drop and the block's power at the workload's activity on the routed
+top of commit 244afcb, with each slice counted at the 13.4 mW of its own run and each
 SRAM at 2 mW, as in release 1.0. The figures of release 1.0
 (runs/release_1_0.rst, commit 7768c26) are given beside them.
 
 =============================== ============================= =============================
-Figure                          Commit 244afcb, sign-off 8    Release 1.0
+Figure                          Release 1.1 (3fcf289)         Release 1.0
 =============================== ============================= =============================
 static IR drop of the top, VDD  0.68% (4.77 mV), at           0.92% (6.45 mV), at the park
                                 ``u_slice2``                  logic's root clock buffer
@@ -320,9 +319,9 @@ Not checked
 * The hand-off's timing models against flat timing of the same netlists and
   parasitics. The flat timing of both levels in the own checks of the
   release 1.0 run gave setup +52.9 ps at SS and hold +12.0 ps at FF, the same
-  worst slacks as that release's sign-off of the top. Sign-off 8 reads setup
-  +49.4 ps at SS and hold +10.2 ps at FF on the routed top of commit 244afcb,
-  and the flat timing of release 1.1 comes with its release run.
+  worst slacks as that release's sign-off of the top. In the release 1.1 run
+  the flat timing gave setup +49.4 ps at SS and hold +10.2 ps at FF, again the
+  top's own worst slacks.
 * Wiring of the chip over the block. The block was extracted with nothing in
   the gaps of its M8 and M9 straps, and a chip wire there adds capacitance to
   the block's M7 nets that its views do not contain.

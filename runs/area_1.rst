@@ -16,31 +16,31 @@ Units at release 1.0
 
 The table is the report of the release 1.0 RTL. Copies of a module are summed.
 
-===================== ====== ====== ========= ========== ============================================
-Unit                  Copies Cells  Registers Area (um2) Cause of the size
-===================== ====== ====== ========= ========== ============================================
-``mbr_park``          1      24,172 5,850     3,549.6    flop window of 10 entries for each of 8
-                                                         queues (5,200 bits), with a load multiplexer
-                                                         and a reset gate on every bit of the stage
-                                                         rows and heads
-``mbr_buckets``       1      9,109  672       1,075.5    32 buckets, each a 20-bit refill adder, a
-                                                         compare with the cap, 16 level flags shifted
-                                                         twice by the pending charges, and a level
-                                                         subtractor for APB reads
-``mbr_registers``     1      6,026  936       785.1      APB read multiplexer over 2,700 bits, 24
-                                                         statistics counters of 32 bits
-``mbr_egress_fifo``   8      4,417  2,112     859.4      4 entries of 64 bits each, with reset gates
-``mbr_crossbar_queue`` 4     4,269  1,324     679.0      4 entries of 64 bits with two write ports,
-                                                         the bypass and the output register
-``mbr_occupancy``     1      3,554  356       436.0      40 counters with their headroom tests
-``mbr_release``       1      3,457  3         404.7      token and room tests of 16 heads, two 16:1
-                                                         multiplexers of 64 bits
-``mbr_reweight``      1      3,147  736       459.8      capture of 512 count bits, 8 sums of 4
-``mbr_config_register`` 80   3,136  992       430.7      bucket rate and burst, shares and weights
-``mbr_lanes``         1      1,954  214       246.3      decision logic, admission register
-other units                  2,350  597       372.7
-total                        65,591 13,792    9,298.8    (6 macros of 1,375.9 um2 left out)
-===================== ====== ====== ========= ========== ============================================
+======================== ====== ====== ========= ========== ============================================
+Unit                     Copies Cells  Registers Area (um2) Cause of the size
+======================== ====== ====== ========= ========== ============================================
+``mbr_park``             1      24,172 5,850     3,549.6    flop window of 10 entries for each of 8
+                                                            queues (5,200 bits), with a load multiplexer
+                                                            and a reset gate on every bit of the stage
+                                                            rows and heads
+``mbr_buckets``          1      9,109  672       1,075.5    32 buckets, each a 20-bit refill adder, a
+                                                            compare with the cap, 16 level flags shifted
+                                                            twice by the pending charges, and a level
+                                                            subtractor for APB reads
+``mbr_registers``        1      6,026  936       785.1      APB read multiplexer over 2,700 bits, 24
+                                                            statistics counters of 32 bits
+``mbr_egress_fifo``      8      4,417  2,112     859.4      4 entries of 64 bits each, with reset gates
+``mbr_crossbar_queue``   4      4,269  1,324     679.0      4 entries of 64 bits with two write ports,
+                                                            the bypass and the output register
+``mbr_occupancy``        1      3,554  356       436.0      40 counters with their headroom tests
+``mbr_release``          1      3,457  3         404.7      token and room tests of 16 heads, two 16:1
+                                                            multiplexers of 64 bits
+``mbr_reweight``         1      3,147  736       459.8      capture of 512 count bits, 8 sums of 4
+``mbr_config_register``  80     3,136  992       430.7      bucket rate and burst, shares and weights
+``mbr_lanes``            1      1,954  214       246.3      decision logic, admission register
+other units                     2,350  597       372.7
+total                           65,591 13,792    9,298.8    (6 macros of 1,375.9 um2 left out)
+======================== ====== ====== ========= ========== ============================================
 
 The park window's groups (``g_window[*]``, 8 copies) held 19,306 cells and
 5,200 registers, two thirds of ``mbr_park``. Of the 13,792 registers, about
@@ -86,21 +86,21 @@ Units after the passes
 ``make area-report`` on commit 40c5272 gives 52,732 cells in the netlist
 with every module apart, against 65,597 at release 1.0.
 
-===================== ====== ======= ============================================
-Unit                  Cells  Change  Main reason
-===================== ====== ======= ============================================
-``mbr_park``          16,574 -7,598  no load multiplexers or reset gates in the
-                                     window, 61 bits an entry
-``mbr_buckets``       6,635  -2,474  token flags by subtraction, one level
-                                     subtractor in the register file
-``mbr_registers``     5,674  -352
-``mbr_egress_fifo``   3,896  -521    no reset gates
-``mbr_crossbar_queue`` 3,974 -295    no reset gates in the entries
-``mbr_occupancy``     3,097  -457
-``mbr_release``       2,764  -693    fewer flag inputs
-``mbr_reweight``      2,580  -567    no reset gates in the capture
-total                 52,726 -12,865 (6 macros left out)
-===================== ====== ======= ============================================
+======================== ====== ======= ============================================
+Unit                     Cells  Change  Main reason
+======================== ====== ======= ============================================
+``mbr_park``             16,574 -7,598  no load multiplexers or reset gates in the
+                                        window, 61 bits an entry
+``mbr_buckets``          6,635  -2,474  token flags by subtraction, one level
+                                        subtractor in the register file
+``mbr_registers``        5,674  -352
+``mbr_egress_fifo``      3,896  -521    no reset gates
+``mbr_crossbar_queue``   3,974  -295    no reset gates in the entries
+``mbr_occupancy``        3,097  -457
+``mbr_release``          2,764  -693    fewer flag inputs
+``mbr_reweight``         2,580  -567    no reset gates in the capture
+total                    52,726 -12,865 (6 macros left out)
+======================== ====== ======= ============================================
 
 The table found no register that synthesis could take as constant, equal or
 unread beyond those it already drops. Two groups hold bits that the position

@@ -11,27 +11,27 @@ worst corner. The last layout was then routed. Every trial ran at 8 threads.
 Trials
 ------
 
-===== =========== ======================================= ======== ======= ====== ======== ======== =======
-Trial Commit      Change                                  Synth    Cells   Hold   Overflow Setup    Hold
-                                                          cells    at GRT  buffers (tracks) (ps)    (ps)
-===== =========== ======================================= ======== ======= ====== ======== ======== =======
-1.0   7768c26     release 1.0                             59,018   72,706  3,209  246      +22.0    -9.0
-1     88854be     first area pass                         53,911   70,803  about  589      -4.2     -21.9
+===== =========== ======================================= ======== ======= ======= ======== ======== =======
+Trial Commit      Change                                  Synth    Cells   Hold    Overflow Setup    Hold
+                                                          cells    at GRT  buffers (tracks) (ps)     (ps)
+===== =========== ======================================= ======== ======= ======= ======== ======== =======
+1.0   7768c26     release 1.0                             59,018   72,706  3,209   246      +22.0    -9.0
+1     88854be     first area pass                         53,911   70,803  about   589      -4.2     -21.9
                                                                            8,000
-2     88854be*    chains grouped by clock gate, ended on  53,911   63,545  1,091  955      +23.2    +1.2
+2     88854be*    chains grouped by clock gate, ended on  53,911   63,545  1,091   955      +23.2    +1.2
                   a register with a reset
-3     026b754     enq_data reset kept, park cells padded  50,785   59,554  1,085  288      +18.2    +4.2
-4     40c5272     token flags by subtraction              48,397   58,731  1,265  692      +11.8    +7.1
-5     da0a0d5*    park SRAMs stacked at the east edge     48,397   57,596  1,077  115      +19.9    +5.6
-6     da0a0d5     soft ring of 3 um around the site       48,397   56,580  --     112      +27.6    +10.1
-7     da0a0d5*    soft channels east and north of the     48,397   57,416  1,143  138      +23.2    +9.1
+3     026b754     enq_data reset kept, park cells padded  50,785   59,554  1,085   288      +18.2    +4.2
+4     40c5272     token flags by subtraction              48,397   58,731  1,265   692      +11.8    +7.1
+5     da0a0d5*    park SRAMs stacked at the east edge     48,397   57,596  1,077   115      +19.9    +5.6
+6     da0a0d5     soft ring of 3 um around the site       48,397   56,580  --      112      +27.6    +10.1
+7     da0a0d5*    soft channels east and north of the     48,397   57,416  1,143   138      +23.2    +9.1
                   site
-8     da0a0d5*    channels, no padding of the park cells  48,397   57,214  --     118      +6.0     +8.3
-9     da0a0d5*    the park logic held in a region east    48,397   --      --     331,351  --       --
+8     da0a0d5*    channels, no padding of the park cells  48,397   57,214  --      118      +6.0     +8.3
+9     da0a0d5*    the park logic held in a region east    48,397   --      --      331,351  --       --
                   of the site
-10    after       placement density 0.52                  48,397   57,404  1,002  58       +24.5    +10.5
+10    after       placement density 0.52                  48,397   57,404  1,002   58       +24.5    +10.5
       da0a0d5
-===== =========== ======================================= ======== ======= ====== ======== ======== =======
+===== =========== ======================================= ======== ======= ======= ======== ======== =======
 
 Commits marked * are working copies on top of that commit, with the change of
 the row. The release 1.0 row is that release's own layout; its hold buffers

@@ -45,6 +45,10 @@ top, token flags              40c5272   global rt  +11.8     0        +7.1      
 top, park SRAMs stacked       da0a0d5*  global rt  +19.9     0        +5.6      115        --        57,596   9,800      closure_2.rst
 top by unit, area passes      40c5272   synthesis  --        --       --        --         --        52,726   8,035      area_1.rst
 top, density 0.52             244afcb   route      +38.0     0        +10.2     58         0         57,404   9,740      closure_2.rst
+top sign-off 8                244afcb   sign-off   +49.4     0        +10.2     0          0         57,408   9,740      signoff_8.rst
+slice release 1.1             3fcf289   sign-off   +35.1     0        +14.8     0          0         22,153   3,216      release_1_1.rst
+top release 1.1               3fcf289   sign-off   +49.4     0        +10.2     0          0         57,408   9,740      release_1_1.rst
+own checks 6                  3fcf289   own checks +49.4     0        +10.2     --         --        --       --         release_1_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
