@@ -12,10 +12,13 @@ clocks=$5
 rm -rf "$job/in"
 mkdir -p "$job/in"
 
-# the scan outputs carry the chains only in the netlist, so both sides lose them
+# the scan outputs carry the chains only in the netlist, so both sides lose them; hardened
+# blocks named in EQCHECK_BLACKBOXES are compared at their pins
 libs=""
 for lib in $LIBS_SS $MACRO_LIBS; do libs="$libs --lib $lib"; done
-gatesyn ref --top "$level" $libs --remove-port scan_out --findings "$job/in/ref.findings" \
+boxes=""
+for box in ${EQCHECK_BLACKBOXES:-}; do boxes="$boxes --blackbox $box"; done
+gatesyn ref --top "$level" $libs $boxes --remove-port scan_out --findings "$job/in/ref.findings" \
     -o "$job/in/ref.v" $(cat "$synth/files.txt")
 perl -0pe "s/(module\s+$level\s*\([^;]*?),\s*scan_out\s*\)/\$1)/s; s/(module\s+$level\s*\([^;]*?)\bscan_out\s*,\s*/\$1/s; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire \$1 scan_out;/" \
     "$netlist" > "$job/in/net.v"
