@@ -1428,3 +1428,113 @@ The RTL was frozen at commit 21cbfb2, the last change that a sign-off report
 asked for (the scan bypass of the reset synchronizer). From then on, an RTL
 change needs a reason from a report, a review or a failing test, named in its
 commit.
+
+ECO of release 1.2
+------------------
+
+Release 1.2 makes an APB access to an address that no register decodes end
+with an error. The change is an ECO on the routed top of release 1.1: the RTL,
+scripts and database of release 1.1 stay as they are, the RTL change is a
+patch applied to a copy, and a scripted stage after the final stage edits the
+routed database. The slices are unchanged.
+
+Change at the ports
+~~~~~~~~~~~~~~~~~~~
+
+An access whose word address ``apb_paddr[11:2]`` is none of the 160 words of
+the register table ends with ``apb_pslverr`` high and ``apb_prdata`` 0, and
+changes no register and no traffic. Every other access behaves as in release
+1.1, including reserved bits of a decoded register and writes to ``RO``
+registers, which end without an error. In release 1.1 an undecoded access
+read 0 and ended without an error.
+
+The undecoded access still passes through the request and acknowledge
+handshake, so it takes the cycles of a normal access (5 ``apb_clk`` cycles,
+and ``10 - k`` for an access set up at edge ``k`` after an APB reset). The
+register file in the core decodes nothing at such a word, so the access
+changes nothing there, and a read has no side effect. Accesses while the core
+is in reset end with an error in 2 cycles, as before.
+
+The bridge makes the decision, because it holds the word address in the APB
+domain for the whole transfer. ``request_address`` is loaded with the setup
+phase and stays unchanged until the response, since no new setup is taken
+while a request or a response is pending. The decode is therefore stable when
+the synchronized acknowledge arrives, and the change needs no new register and
+no new crossing. The bridge's RTL gains the decode and two lines at the
+acknowledge:
+
+::
+
+    apb_pslverr <= !decoded;
+    apb_prdata <= decoded ? read_data : 32'd0;
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+In the routed top of release 1.1 the bridge's response logic has this form.
+The net ``load`` (``u_apb/_108_``, the APB reset synchronizer's output AND the
+request AND the synchronized acknowledge) drives, through three buffers, the
+two load pins of the AO32 gate ahead of each ``apb_prdata`` flop, whose third
+term holds the old value while no response is made. ``apb_pslverr``'s D pin
+is driven by one AND3 gate, which is low whenever the acknowledge is seen.
+The ECO leaves every existing cell in place and adds 19 cells:
+
+* a decoder of the ten ``request_address`` bits, taken from the flops' QN
+  pins, in 16 gates (AND2, AND3, AND4, AND5, OR2, OR4, NOR2, NAND3, XOR2 and
+  INV), whose output ``decoded`` is high at the 160 decoded words;
+* an AND2 of ``load`` and ``decoded``, which drives the three buffers in place
+  of ``load``, so that an undecoded response loads 0 into ``apb_prdata``;
+* an INV of ``decoded``, and an AO21 that makes ``apb_pslverr``'s D pin the
+  old AND3 output OR ``load`` AND NOT ``decoded``.
+
+No register is added, removed or renamed, and no scan chain changes. The
+script finds every net by query from the register names (the ``request_address``,
+``apb_prdata`` and ``apb_pslverr`` flops of ``u_apb``), checks that the
+structure is the one described above, and stops otherwise.
+
+The new cells stand in free sites near their fan-in, the ``request_address``
+flops and the response logic in the bridge at the west end of the band, where
+the placement density is about half. Each cell starts at the middle of the
+pins that it connects to, fillers are taken out of the rows, and the detailed
+placer legalizes the new cells alone, with every start cell locked. The rows
+are filled again afterwards.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+Twelve existing nets change their pins (the ten ``request_address`` QN nets,
+``load`` and the AND3 output) and 19 nets are new. The global route is
+updated incrementally, the touched nets lose their wires, and the detailed
+router routes them again. The router can also rip up a few neighbours where
+the new wires pass, so the estimates of the ECO's own goals are 20 cells
+added and 60 nets rerouted, and the goals allow twice as many. No cell moves.
+
+Every new path starts and ends in the ``apb_clk`` domain (from
+``request_address``, the request flop and the synchronized acknowledge to
+``apb_prdata`` and ``apb_pslverr``) and adds about three gate delays to a path
+of 10 ns. The crossing from ``u_registers.read_data`` into ``apb_prdata`` keeps
+its AO32 gate and its bound. The added gates only lengthen paths, so hold
+slack can only grow, and no ``clk`` path changes. In the shift mode the new
+gates feed D pins that the scan enable deselects.
+
+Resets and modes
+~~~~~~~~~~~~~~~~
+
+An APB reset clears ``request`` and ``request_address``, so ``load`` is low and
+the new gates drive the same values as before. A core reset in the middle of
+an access ends it with an error through the existing path, because the
+acknowledge never comes. A core reset after the acknowledge has been sent
+leaves the response to the decode, as for any other access. Scan shift and the
+functional mode see the same netlist, with the new gates combinational.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, which includes the top's locked
+limits, and the same modes, views, crossings and power sources as the top of
+release 1.1. Its synthesized netlist is the synthesis of the patched RTL, and
+its equivalence check compares the ECO's netlist with it. A ``[frozen]``
+table compares the ECO's final layout with release 1.1's final top: ports,
+pins, pin order, outline and clock tree unchanged, and no start cell moved or
+removed. Its own goals are no cell moved, at most 40 cells added and at most
+120 nets rerouted.
