@@ -1,6 +1,7 @@
 include tools/tools.mk
 include flow/asap7.mk
 -include flow/mbr_top/top.mk
+-include flow/mbr_top/eco.mk
 -include scripts/checks.mk
 include model/murphi/model.mk
 .DEFAULT_GOAL := all
