@@ -22,6 +22,15 @@ reviewer who had no part in the change read the specification and the list of
 area changes before the RTL, worked cases through them and reported five
 faults. Nothing was simulated by the reviewer.
 
+A fifth round (ECO-1 to ECO-4) reviewed the ECO plan of release 1.2 before
+the ECO script first ran. A reviewer who had no part in it read the statement
+of work and the plan, and worked cases through the bridge's RTL and the routed
+netlist, with resets of either domain in the middle of an access, mode
+changes and scan. The reviewer checked some cases in a small simulation of the
+patched bridge with the register file and reset control, which is not part of
+the project. Two of the four findings are behaviours of release 1.1 that the
+plan had described wrongly.
+
 A serious fault loses, duplicates or reorders requests, starves a port or an
 instance, or misses a target of the statement of work. A medium fault costs
 throughput in a case outside the targets, or makes a flow step fail until the
@@ -366,3 +375,43 @@ floorplan is changed.
        specification gives the argument that the mark can never be set.
      - the top's testbench, all 16 items passing on the RTL without the mark
        (``test=park``, ``test=parked`` and ``test=starve`` included)
+   * - ECO-1
+     - The plan patched the RTL alone. The testbench's APB test still writes
+       and reads 18 undecoded addresses expecting no error, so the ECO's
+       bench fails at its first undecoded write, and no test reaches the new
+       decode.
+     - serious
+     - The ECO's patch in eco/ changes the testbench and the reference model
+       too: undecoded words are expected to end with an error, read data 0
+       and the cycles of a normal access, with nothing changed.
+     - the ECO's bench (``test=credits,apb``) and mutant check
+   * - ECO-2
+     - *Interface of the memory bandwidth regulator* still said that an
+       undecoded access reads 0 without an error, and gave 2 cycles for any
+       access ended with an error, while the ECO's error comes in the normal
+       5.
+     - medium
+     - The interface states release 1.2's behaviour, what 1.1 did, and a row
+       of its own for errors while the core is not ready.
+     - the ECO's bench, which counts the cycles of undecoded accesses
+   * - ECO-3
+     - A core reset that starts after the core has acknowledged a read of
+       CTRL, but before the bridge responds, clears the register file's read
+       data while the bridge takes it. The access ends without an error and
+       with 0, or with undefined data. Release 1.1 does the same, and the plan
+       had said that the response then follows the decode.
+     - medium
+     - None in this release, whose RTL change is limited to the error
+       response. The plan and the interface now state the behaviour, and the
+       interface asks that ``rst_n`` stay high during an APB access whose
+       result is needed. Removing the reset of the read data register would
+       close it in a later release.
+     - none; the case is listed as open in the integration notes
+   * - ECO-4
+     - An access whose setup phase is sampled at the edge after the previous
+       access ended takes 6 cycles, since the previous acknowledge is still in
+       the synchronizer. The interface and the plan said 5.
+     - minor
+     - Wording. The interface gives both counts.
+     - none; the testbench leaves an idle cycle between accesses and checks
+       at least 5

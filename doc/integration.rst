@@ -180,6 +180,14 @@ Reset           Minimum length                           Clock during it
 ``apb_rst_n``   4 rising edges of ``apb_clk``            ``apb_clk`` must run
 =============== ======================================== ===============================
 
+A core reset that starts while an APB access is under way ends it with an
+error if the core has not answered yet. If the core has answered, the access
+can end without an error and with undefined read data, since the register
+file's read data is cleared while the bridge takes it. The software or the
+reset controller must therefore not assert ``rst_n`` during an APB access
+whose result it needs. This case is open: the read data register keeps its
+reset in release 1.2.
+
 Issue credits after reset
 -------------------------
 
@@ -339,7 +347,9 @@ What the chip must provide
 * A DRAM controller that keeps the credit rule above.
 * L2 slices that react to ``req_throttle`` within 8 cycles and keep the
   request rules above.
-* An APB requester on ``apb_clk``.
+* An APB requester on ``apb_clk`` that treats ``apb_pslverr`` as the end of
+  an access to an undecoded word or to a core in reset, and keeps ``rst_n``
+  high during an access whose result it needs.
 * Routes to the pins on their layers and within the pin spans above.
 * The VDD and VSS bumps at the positions above, over the block's M9 straps.
 * The process and thermal monitor in the monitor site.

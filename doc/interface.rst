@@ -174,10 +174,18 @@ holds (128) or more than 64 for one issue port.
 APB registers
 -------------
 
-Registers are 32 bits wide. Reserved bits read 0 and writes to them are
-ignored. An address that no register decodes reads 0 and completes without
-error. ``RW`` registers are read back as written, ``RO`` registers ignore
-writes, and ``RC`` counters are cleared by a write of any value.
+Registers are 32 bits wide and are selected by the word address
+``apb_paddr[11:2]``, so the byte offset ``apb_paddr[1:0]`` is ignored. Reserved
+bits read 0 and writes to them are ignored. ``RW`` registers are read back as
+written, ``RO`` registers ignore writes, and ``RC`` counters are cleared by a
+write of any value. None of these ends with an error.
+
+An access to a word that no register of the table decodes ends with
+``apb_pslverr`` high and read data 0, and changes no register and no traffic.
+The undecoded words are 0x00C, 0x024 to 0x0FC, the fourth word of each bucket
+(0x10C + 16b), 0x360 to 0x3FC and 0x480 to 0xFFC. This is the behaviour of
+release 1.2. In releases 1.0 and 1.1 such an access read 0 and ended without
+an error.
 
 =============== ======================== ==== ======= ===================================================
 Address         Name                     Type Reset   Contents
@@ -214,15 +222,25 @@ The figures hold at the ``clk`` period of 1.111 ns.
 =========================================== ====================
 Access                                      ``apb_clk`` cycles
 =========================================== ====================
-normal access                               5
-access ended with an error                  2
+normal access, decoded or not               5
+normal access whose setup phase is sampled  6
+at the edge after the previous access ended
+access while the core is not ready, ended   2
+with an error
 first access after an APB reset, with its   9
 setup phase sampled at edge 1
 =========================================== ====================
 
+An access to an undecoded word passes through the handshake like any other,
+so it takes the cycles of a normal access and its error comes with the
+response.
+
 While the core domain is in reset, or when ``core_ready`` falls during an
-access, the access completes with ``apb_pslverr`` high and read data 0, and
-changes nothing. While the APB domain is in reset, ``apb_pready`` is low and no
+access before the core has answered it, the access completes with
+``apb_pslverr`` high and read data 0, and changes nothing. A core reset that
+starts after the core has answered can end the access without an error, and
+its read data is then not defined, so ``rst_n`` must not be asserted during an
+APB access whose result is needed. While the APB domain is in reset, ``apb_pready`` is low and no
 access is taken. The bridge starts a transfer from a setup phase, and also
 from an access phase that it finds while it is idle, so an access whose setup
 phase fell inside the APB reset synchronizer is still answered.

@@ -1449,7 +1449,8 @@ registers, which end without an error. In release 1.1 an undecoded access
 read 0 and ended without an error.
 
 The undecoded access still passes through the request and acknowledge
-handshake, so it takes the cycles of a normal access (5 ``apb_clk`` cycles,
+handshake, so it takes the cycles of a normal access (5 ``apb_clk`` cycles, 6
+when its setup phase is sampled at the edge after the previous access ended,
 and ``10 - k`` for an access set up at edge ``k`` after an APB reset). The
 register file in the core decodes nothing at such a word, so the access
 changes nothing there, and a read has no side effect. Accesses while the core
@@ -1457,8 +1458,9 @@ is in reset end with an error in 2 cycles, as before.
 
 The bridge makes the decision, because it holds the word address in the APB
 domain for the whole transfer. ``request_address`` is loaded with the setup
-phase and stays unchanged until the response, since no new setup is taken
-while a request or a response is pending. The decode is therefore stable when
+phase and stays unchanged until the response, since the APB protocol gives no
+new setup phase before the response, and an access phase found while the
+bridge is idle keeps it busy from then on. The decode is therefore stable when
 the synchronized acknowledge arrives, and the change needs no new register and
 no new crossing. The bridge's RTL gains the decode and two lines at the
 acknowledge:
@@ -1511,11 +1513,14 @@ added and 60 nets rerouted, and the goals allow twice as many. No cell moves.
 
 Every new path starts and ends in the ``apb_clk`` domain (from
 ``request_address``, the request flop and the synchronized acknowledge to
-``apb_prdata`` and ``apb_pslverr``) and adds about three gate delays to a path
-of 10 ns. The crossing from ``u_registers.read_data`` into ``apb_prdata`` keeps
-its AO32 gate and its bound. The added gates only lengthen paths, so hold
-slack can only grow, and no ``clk`` path changes. In the shift mode the new
-gates feed D pins that the scan enable deselects.
+``apb_prdata`` and ``apb_pslverr``), through at most eight gates on a path of
+10 ns. The paths from ``request_address`` are new, and have at least five
+gates against a hold check of about 20 ps. The crossing from
+``u_registers.read_data`` into ``apb_prdata`` keeps its AO32 gate and its
+bound. The ``request_address`` QN nets also start the bounded crossing to
+``access_address`` and scan links, which gain only the load of up to four
+gate inputs. In the shift mode the new gates feed D pins that the scan enable
+deselects.
 
 Resets and modes
 ~~~~~~~~~~~~~~~~
@@ -1523,8 +1528,11 @@ Resets and modes
 An APB reset clears ``request`` and ``request_address``, so ``load`` is low and
 the new gates drive the same values as before. A core reset in the middle of
 an access ends it with an error through the existing path, because the
-acknowledge never comes. A core reset after the acknowledge has been sent
-leaves the response to the decode, as for any other access. Scan shift and the
+acknowledge never comes. A core reset that starts after the core has answered
+can end the access without an error and with undefined read data, because the
+register file's read data is cleared while the bridge takes it. That is the
+behaviour of release 1.1, which the ECO keeps, and *Interface of the memory
+bandwidth regulator* asks that ``rst_n`` stay high during such an access. Scan shift and the
 functional mode see the same netlist, with the new gates combinational.
 
 Sign-off of the ECO
