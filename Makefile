@@ -274,12 +274,22 @@ HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
+# each level's final layout and the sign-off run that read it; release 1.2's top is the ECO on
+# release 1.1's routed top, and HANDOFF_TOP_LAYOUT=build/mbr_top/final with
+# HANDOFF_TOP_SIGNOFF=build/signoff/mbr_top hands off release 1.1's top instead
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/eco/final
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mbr_top_eco
+HANDOFF_LAYOUT_mbr_slice := $(BUILD)/mbr_slice/final
+HANDOFF_LAYOUT_mbr_top = $(HANDOFF_TOP_LAYOUT)
+HANDOFF_SIGNOFF_mbr_slice := $(BUILD)/signoff/mbr_slice
+HANDOFF_SIGNOFF_mbr_top = $(HANDOFF_TOP_SIGNOFF)
+
 # the routed databases are read where the layout left them, by a path that no rule of the
 # flow names, so that the hand-off never reruns a stage; build the layouts first
-HANDOFF_LAYOUT = $(abspath $(BUILD))
+handoff_layout = $(abspath $(HANDOFF_LAYOUT_$(1)))
 
 # THREADS is part of every stage's stamp, so a change to it redoes the layouts; the hand-off
-# pins its own count, which only its extraction and timing sessions see
+# pins its own count, which only its timing sessions see
 HANDOFF_THREADS := 4
 
 HANDOFF_COMMIT := $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain -- rtl flow constraints tools scripts designs Makefile),+changes)
@@ -291,35 +301,45 @@ handoff_block_libs = $(foreach block,$(BLOCKS_$(1)),$(HANDOFF)/$(block)/$(block)
 
 # layout, netlist and database as the final stage left them
 define handoff_copy_rules
-$(foreach ext,gds v def odb,$(HANDOFF)/$(1)/$(1).$(ext)): $(HANDOFF)/$(1)/$(1).%: $(HANDOFF_LAYOUT)/$(1)/final/final.%
+$(foreach ext,gds v def odb,$(HANDOFF)/$(1)/$(1).$(ext)): $(HANDOFF)/$(1)/$(1).%: $(call handoff_layout,$(1))/final.%
 	@mkdir -p $$(@D)
 	cp $$< $$@
-	@mkdir -p $(HANDOFF_WORK)/made && echo layout > $(HANDOFF_WORK)/made/$$(@F)
+	@mkdir -p $(HANDOFF_WORK)/made && echo copy $(HANDOFF_LAYOUT_$(1))/final.$$* > $(HANDOFF_WORK)/made/$$(@F)
 endef
 
-# Liberty and SPEF, one session a corner; the slow one also writes the abstract and the
-# netlist with supplies
+# parasitics of each corner: the extraction that the level's sign-off run timed, taken only
+# from a run that read the DEF handed off here
+define handoff_spef_rules
+$(HANDOFF)/$(1)/$(1)_$(2).spef: $(call handoff_layout,$(1))/final.def scripts/handoff_spef.py \
+  $(wildcard $(abspath $(HANDOFF_SIGNOFF_$(1)))/report.json $(abspath $(HANDOFF_SIGNOFF_$(1)))/parasitics/$(2).spef)
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_spef.py $(1) $(2) $(HANDOFF_LAYOUT_$(1)) $(HANDOFF_SIGNOFF_$(1)) $$@
+	@mkdir -p $(HANDOFF_WORK)/made && echo copy $(HANDOFF_SIGNOFF_$(1))/parasitics/$(2).spef > $(HANDOFF_WORK)/made/$$(@F)
+endef
+
+# Liberty, one session a corner on that corner's SPEF; the slow one also writes the abstract
+# and the netlist with supplies
 define handoff_view_rules
-$(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef $(3) &: $(HANDOFF_LAYOUT)/$(1)/final/final.odb \
+$(HANDOFF)/$(1)/$(1)_$(2).lib $(3) &: $(call handoff_layout,$(1))/final.odb $(HANDOFF)/$(1)/$(1)_$(2).spef \
   flow/handoff_views.tcl constraints/$(1)_func.sdc $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(2))
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_CORNER=$(2) VIEW_OUT=$(HANDOFF)/$(1) \
-	  VIEW_WORK=$(HANDOFF_WORK)/$(1) VIEW_LEF=$(filter %.lef,$(3)) THREADS=$(HANDOFF_THREADS) \
-	  BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(2))" \
+	  VIEW_WORK=$(HANDOFF_WORK)/$(1) VIEW_LEF=$(filter %.lef,$(3)) VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
+	  THREADS=$(HANDOFF_THREADS) BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(2))" \
 	  $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1)
-	$(call handoff_made,$(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF)/$(1)/$(1)_$(2).spef $(3))
+	$(call handoff_made,$(HANDOFF)/$(1)/$(1)_$(2).lib $(3))
 endef
 
 # each mode's constraints read on the routed database at every corner, written out plain
 # and checked
 define handoff_sdc_rules
 $(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(2).arrivals &: constraints/$(1)_$(2).sdc \
-  $(HANDOFF_LAYOUT)/$(1)/final/final.odb $(call handoff_block_lefs,$(1)) \
+  $(call handoff_layout,$(1))/final.odb $(call handoff_block_lefs,$(1)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_block_libs,$(1),$(corner))) \
   scripts/handoff_sdc.tcl scripts/handoff_sdc_check.py
 	@mkdir -p $(HANDOFF_WORK)/$(1)
 	SDC_LEVEL=$(1) SDC_IN=$$< SDC_OUT=$(HANDOFF)/$(1)/$(1)_$(2).sdc SDC_ARRIVALS=$(HANDOFF_WORK)/$(1)/$(1)_$(2).arrivals \
-	  SDC_DB=$(HANDOFF_LAYOUT)/$(1)/final/final.odb SDC_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef \
+	  SDC_DB=$(call handoff_layout,$(1))/final.odb SDC_SPEF=$(HANDOFF)/$(1)/$(1)_SS.spef \
 	  SDC_BLOCK_LEFS="$(call handoff_block_lefs,$(1))" SDC_BLOCK_LIBS="$(call handoff_block_libs,$(1),SS)" \
 	  THREADS=$(HANDOFF_THREADS) \
 	  $(PNR_RUN) scripts/handoff_sdc.tcl > $(HANDOFF_WORK)/$(1)/sdc_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/sdc_$(2).log; exit 1)
@@ -337,6 +357,7 @@ $(HANDOFF)/$(1)/$(1)_budgets.txt: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(1
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call handoff_copy_rules,$(level))))
+$(foreach level,$(LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef_rules,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(eval $(call handoff_view_rules,$(level),SS,$(HANDOFF)/$(level)/$(level).lef $(HANDOFF)/$(level)/$(level)_pg.v)))
 $(foreach level,$(LEVELS),$(foreach corner,TT FF,$(eval $(call handoff_view_rules,$(level),$(corner)))))
 $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_sdc_rules,$(level),$(mode)))))
@@ -347,13 +368,15 @@ HANDOFF_FILES = $(foreach level,$(LEVELS), \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)/$(level)_$(corner).lib $(HANDOFF)/$(level)/$(level)_$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)/$(level)_$(mode).sdc) $(HANDOFF)/$(level)/$(level)_budgets.txt)
 
-$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK) $(HANDOFF_LAYOUT) $(BUILD)/signoff $(HANDOFF_THREADS) $(THREADS) > $@
+# written on every call, so that the checksums and the sign-off runs are read afresh
+$(HANDOFF)/MANIFEST: $(HANDOFF_FILES) scripts/handoff_manifest.py FORCE
+	python3 scripts/handoff_manifest.py $(HANDOFF) $(HANDOFF_WORK) \
+	  $(foreach level,$(LEVELS),$(level) $(HANDOFF_LAYOUT_$(level)) $(HANDOFF_SIGNOFF_$(level))) > $@
 
 $(HANDOFF)/MD5SUMS: $(HANDOFF)/MANIFEST
 	cd $(HANDOFF) && find . -type f ! -name MD5SUMS | sort | xargs md5sum > MD5SUMS
 
-.PHONY: handoff handoff-sdc-case
+.PHONY: handoff handoff-sdc-case handoff-spef-case
 handoff: $(HANDOFF)/MD5SUMS
 	@cd $(HANDOFF) && find . -type f | sort | xargs ls -l | awk '{ printf "%12d %s\n", $$5, $$9 }'
 
@@ -363,3 +386,17 @@ handoff-sdc-case:
 	@if python3 scripts/handoff_sdc_check.py constraints/mbr_top_func.sdc > $(HANDOFF_WORK)/sdc_case.log 2>&1; then \
 	  echo "constraints/mbr_top_func.sdc: accepted, but should fail"; exit 1; \
 	else tail -1 $(HANDOFF_WORK)/sdc_case.log; fi
+
+# the parasitics of a sign-off run must be refused for a layout whose DEF that run did not
+# read, and for a corner that it did not extract or left no file of; the run that read the
+# layout must be taken
+HANDOFF_SPEF_CASE := tests/cases/handoff_spef
+handoff-spef-case:
+	@mkdir -p $(HANDOFF_WORK)/spef_case
+	@python3 scripts/handoff_spef.py mbr_top SS $(HANDOFF_SPEF_CASE) $(HANDOFF_SPEF_CASE)/signoff_same $(HANDOFF_WORK)/spef_case/SS.spef
+	@for run in "signoff_other SS" "signoff_same TT" "signoff_same FF"; do \
+	  set -- $$run; log=$(HANDOFF_WORK)/spef_case/$$1_$$2.log; \
+	  if python3 scripts/handoff_spef.py mbr_top $$2 $(HANDOFF_SPEF_CASE) $(HANDOFF_SPEF_CASE)/$$1 $(HANDOFF_WORK)/spef_case/$$2.spef > $$log 2>&1; then \
+	    echo "$$1 $$2: accepted, but should fail"; exit 1; \
+	  else tail -1 $$log; fi; \
+	done

@@ -71,7 +71,7 @@ proc microns {value} {
     return $text
 }
 
-# the abstract, before extraction, which drops the router's patches
+# the abstract and the netlist with supplies
 if {$::env(VIEW_LEF) ne ""} {
     set bloated $work/${level}_bloated.lef
     write_abstract_lef -bloat_occupied_layers $bloated
@@ -237,10 +237,32 @@ if {$::env(VIEW_LEF) ne ""} {
     puts [join $summary \n]
 }
 
-# extracted wires reach the timer through the SPEF file
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $out/${level}_$corner.spef
-read_spef $out/${level}_$corner.spef
+# the sign-off's extraction of this corner, which the hand-off ships
+read_spef $::env(VIEW_SPEF)
+
+# read_spef passes over names that it does not find, so a file of another netlist would leave
+# the model without wires; every driver with a load must be annotated
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach line [lrange [split $annotation \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set pin [get_pins -quiet $name]
+    if {$pin in {"" NULL}} { set pin [get_ports -quiet $name] }
+    if {$pin in {"" NULL}} {
+        lappend bare $name
+        continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net in {"" NULL}} continue
+    if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+        || [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]} {
+        lappend bare $name
+    }
+}
+if {[llength $bare]} {
+    error "HANDOFF $::env(VIEW_SPEF) has no parasitics for [llength $bare] loaded drivers: [lrange $bare 0 4]"
+}
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
 report_checks -path_delay min_max -digits 1 > $work/${level}_$corner.paths.rpt

@@ -5,34 +5,42 @@ import re
 import sys
 import time
 
-if len(sys.argv) != 7:
-    sys.exit("usage: handoff_manifest.py HANDOFF WORK LAYOUT SIGNOFF THREADS LAYOUT_THREADS")
-handoff, work, layout, signoff, threads, layout_threads = sys.argv[1:7]
+arguments = sys.argv[1:]
+if len(arguments) < 5 or (len(arguments) - 2) % 3:
+    sys.exit("usage: handoff_manifest.py HANDOFF WORK LEVEL LAYOUT SIGNOFF [LEVEL LAYOUT SIGNOFF ...]")
+handoff, work = arguments[:2]
+levels = {arguments[index]: arguments[index + 1:index + 3] for index in range(2, len(arguments), 3)}
 made = os.path.join(work, "made")
 
 SRAM = "rests on the SRAMs' typical-only timing models, used at every corner"
 VIEWS = [
-    (r"(\w+)\.gds", "GDS", None, "make LEVEL={level} gds (merge of the final DEF)",
-     "the SRAM cells are empty, since the kit has their abstracts only"),
-    (r"(\w+)\.def", "final DEF", None, "make LEVEL={level} final (flow/final.tcl)", ""),
-    (r"(\w+)\.odb", "final database", None, "make LEVEL={level} final (flow/final.tcl)", ""),
+    (r"(\w+)\.gds", "GDS", None, None, "the SRAM cells are empty, since the kit has their abstracts only"),
+    (r"(\w+)\.def", "final DEF", None, None, ""),
+    (r"(\w+)\.odb", "final database", None, None, ""),
     (r"(\w+)_pg\.v", "netlist with supply pins and physical cells", None,
      "make handoff (flow/handoff_views.tcl, SS session)", ""),
-    (r"(\w+)\.v", "netlist without supply pins or physical cells", None, "make LEVEL={level} final (flow/final.tcl)", ""),
+    (r"(\w+)\.v", "netlist without supply pins or physical cells", None, None, ""),
     (r"(\w+)\.lef", "LEF abstract", None, "make handoff (flow/handoff_views.tcl, SS session)", None),
-    (r"(\w+)_(SS|TT|FF)\.lib", "Liberty timing model", "{corner}, func", "make handoff (flow/handoff_views.tcl, {corner} session)", SRAM),
-    (r"(\w+)_(SS|TT|FF)\.spef", "SPEF", "{corner}", "make handoff (flow/handoff_views.tcl, {corner} session)", None),
+    (r"(\w+)_(SS|TT|FF)\.lib", "Liberty timing model", "{corner}, func",
+     "make handoff (flow/handoff_views.tcl, {corner} session on {level}_{corner}.spef)", SRAM),
+    (r"(\w+)_(SS|TT|FF)\.spef", "SPEF", "{corner}", None,
+     "the extraction that the sign-off run timed, from the kit's one set of RC rules, which serves every corner"),
     (r"(\w+)_(func|shift)\.sdc", "constraints, plain", "{corner}", "make handoff (scripts/handoff_sdc.tcl)", ""),
     (r"(\w+)_budgets\.txt", "port budgets", "func and shift", "make handoff (scripts/handoff_budgets.py)", ""),
 ]
+sums = {}
 
 
 def sha256(path):
+    path = os.path.realpath(path)
+    if path in sums:
+        return sums[path]
     digest = hashlib.sha256()
     with open(path, "rb") as handle:
         for block in iter(lambda: handle.read(1 << 20), b""):
             digest.update(block)
-    return digest.hexdigest()
+    sums[path] = digest.hexdigest()
+    return sums[path]
 
 
 # the abstract's obstructions by layer, as the view session reported them
@@ -70,31 +78,33 @@ def layer_list(layers):
     return " and ".join(names)
 
 
-# a SPEF against another extraction of the same layout, value by value
-def compare_spef(path, reference):
-    lines = changed = 0
-    largest = 0.0
-    with open(path) as ours, open(reference) as theirs:
-        for mine, other in zip(ours, theirs):
-            lines += 1
-            if mine == other or mine.startswith(("*VERSION", "*DATE", "*PROGRAM")):
-                continue
-            words, others = mine.split(), other.split()
-            if len(words) != len(others) or words[:-1] != others[:-1]:
-                return f"differs from {reference} in its nets from line {lines} on"
-            changed += 1
-            value, base = float(words[-1]), float(others[-1])
-            if base:
-                largest = max(largest, abs(value - base) / abs(base))
-        if ours.readline() or theirs.readline():
-            return f"differs from {reference} in length"
-    if not changed:
-        return f"equal to {reference}"
-    return f"differs from {reference} in {changed} of {lines} lines, by at most {100 * largest:.3f}% of a value"
+def stamp(path):
+    return time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(path)))
 
+
+# each level's sign-off run: it must have read the DEF handed off here, since the SPEF files
+# are its extraction; a GDS that it did not read is named as not signed off
+runs = {}
+statements = []
+for level, (layout, signoff) in levels.items():
+    report = os.path.join(signoff, "report.json")
+    if not os.path.exists(report):
+        sys.exit(f"handoff_manifest: no sign-off report {report} for {level}")
+    with open(report) as handle:
+        data = json.load(handle)
+    runs[level] = data.get("verdict", "?")
+    read = {kind: data.get("inputs", {}).get(os.path.relpath(os.path.join(layout, f"final.{kind}"))) for kind in ("def", "gds")}
+    handed = {kind: sha256(os.path.join(handoff, level, f"{level}.{kind}")) for kind in ("def", "gds")}
+    if read["def"] != handed["def"]:
+        sys.exit(f"handoff_manifest: {level}.def is not the DEF that the sign-off run of {report} read, "
+                 "so the SPEF files of that run belong to another layout")
+    statement = (f"{level}: layout {layout}, sign-off run {signoff} of {stamp(report)} UTC, verdict {runs[level]}. "
+                 f"The run read the DEF handed off here and timed the SPEF of each corner.")
+    if read["gds"] != handed["gds"]:
+        statement += " The GDS is not the one that the run read, so it is not signed off."
+    statements.append(statement)
 
 rows = []
-spefs = {}
 for folder, _, files in sorted(os.walk(handoff)):
     for name in sorted(files):
         relative = os.path.relpath(os.path.join(folder, name), handoff)
@@ -110,64 +120,50 @@ for folder, _, files in sorted(os.walk(handoff)):
         if not os.path.exists(record):
             sys.exit(f"handoff_manifest: {relative} has no record in {made}")
         with open(record) as handle:
-            commit = handle.read().strip()
+            origin = handle.read().split()
         level = match.group(1)
-        if commit == "layout":
-            source = os.path.join(layout, level, "final", f"final.{name.rsplit('.', 1)[1]}")
-            stamp = time.strftime("%Y-%m-%d %H:%M", time.gmtime(os.path.getmtime(source)))
-            commit = f"layout of {stamp} UTC"
+        if level not in levels:
+            sys.exit(f"handoff_manifest: {relative} is of no level handed off")
+        layout, signoff = levels[level]
         corner = match.group(2) if match.lastindex and match.lastindex > 1 else ""
+        checksum = sha256(os.path.join(folder, name))
+
+        # a copy must still be its source, and a SPEF must come from the level's own run
+        if origin[0] == "copy":
+            source = origin[1]
+            if not os.path.exists(source) or sha256(source) != checksum:
+                sys.exit(f"handoff_manifest: {relative} is no longer a copy of {source}; make handoff again")
+            if name.endswith(".spef"):
+                if os.path.normpath(source) != os.path.normpath(os.path.join(signoff, "parasitics", f"{corner}.spef")):
+                    sys.exit(f"handoff_manifest: {relative} comes from {source}, not from the sign-off run of {signoff}")
+                commit = f"sign-off run of {stamp(os.path.join(signoff, 'report.json'))} UTC"
+            else:
+                commit = f"layout of {stamp(source)} UTC"
+            origin_text = f"copy of {source}"
+        elif command:
+            commit = origin[0]
+            origin_text = command.format(level=level, corner=corner)
+        else:
+            sys.exit(f"handoff_manifest: {relative} should be a copy, but its record reads {' '.join(origin)}")
         if name.endswith(".lef"):
             note = lef_note(level)
-        if name.endswith(".spef"):
-            spefs.setdefault(level, []).append(os.path.join(folder, name))
-            note = "from the kit's one set of RC rules, which serves every corner"
-        rows.append([relative, view, setting.format(corner=corner) if setting else "--",
-                     command.format(level=level, corner=corner), commit, note])
-
-# extraction against the layout's: its final stage and, where there are, the flow's own views
-extraction = []
-for level, paths in sorted(spefs.items()):
-    for path in sorted(paths):
-        corner = re.search(r"_(SS|TT|FF)\.spef$", path).group(1)
-        references = [os.path.join(layout, level, "final", "final.spef"),
-                      os.path.join(layout, level, "views", f"{level}_{corner}.spef")]
-        found = [compare_spef(path, os.path.relpath(reference)) for reference in references if os.path.exists(reference)]
-        if not found:
-            sys.exit(f"handoff_manifest: no extraction of the layout to compare {path} with")
-        extraction.append(f"{level} {corner}: extracted at {threads} threads, the layout at {layout_threads}; "
-                          + "; ".join(found) + ".")
-
-# the layout's commit is not kept in the build folder; the sign-off's report names the files it read
-checks = []
-for level in sorted({row[0].split("/")[0] for row in rows}):
-    report = os.path.join(signoff, level, "report.json")
-    if not os.path.exists(report):
-        checks.append(f"{level}: no sign-off report at {report}, so the layout is not signed off.")
-        continue
-    with open(report) as handle:
-        data = json.load(handle)
-    same = [kind for kind in ("def", "gds")
-            if data["inputs"].get(f"build/{level}/final/final.{kind}") == sha256(os.path.join(handoff, level, f"{level}.{kind}"))]
-    verdict = data.get("verdict", "?")
-    if len(same) == 2:
-        checks.append(f"{level}: DEF and GDS are the files that the sign-off run of {report} read, verdict {verdict}.")
-    else:
-        checks.append(f"{level}: DEF and GDS are not the files that the sign-off run of {report} read, "
-                      f"so this layout is not signed off.")
+        rows.append([relative, view, setting.format(corner=corner) if setting else "--", origin_text, commit,
+                     runs[level], checksum, note])
 
 print("Hand-off of the memory bandwidth regulator")
 print("==========================================")
 print()
 print("Generated by 'make handoff' (scripts/handoff_manifest.py) together with the files listed")
-print("below. Do not edit. 'Commit' is that of the work tree when the file was made, with")
-print("'+changes' where the tree differed from it. Files of the layout were made by its final")
-print("stage and copied here, and the build folder keeps no commit for them.")
+print("below. Do not edit. Files of the layout and the SPEF files are copies, whose sources are")
+print("named with the time they were written, since the build folder keeps no commit for them.")
+print("'Commit' of a file made by the hand-off is that of the work tree when it was made, with")
+print("'+changes' where the tree differed from it. 'Sign-off' is the verdict of the level's run,")
+print("and 'SHA-256' the file's checksum.")
 print()
-for line in checks + extraction:
+for line in statements:
     print(line)
 print()
-header = ["File", "View", "Corner or mode", "Made by", "Commit", "Note"]
+header = ["File", "View", "Corner or mode", "From", "Commit", "Sign-off", "SHA-256", "Note"]
 widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header) - 1)]
 rule = " ".join("=" * width for width in widths) + " " + "=" * 20
 print(rule)
