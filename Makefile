@@ -37,6 +37,7 @@ all: all-levels
 all-levels:
 	$(MAKE) LEVEL=mbr_slice gds views
 	$(MAKE) LEVEL=mbr_top gds
+	$(MAKE) eco
 
 STAGES := floorplan place cts grt route final
 
@@ -234,19 +235,20 @@ signoff-levels: all-levels sram-views
 signoff:
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-eco || status=1; \
+	$(MAKE) -k own-checks own-checks-eco || status=1; \
 	exit $$status
 
 # continuous integration: the sign-off command's early groups, the slice's flow, and each level's constraints
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_JOBS ?= $(shell nproc)
 
-.PHONY: ci ci-signoff ci-slice ci-top ci-layout ci-early
+.PHONY: ci ci-signoff ci-slice ci-top ci-eco ci-layout ci-early
 
 # the two levels' checks and the slice's layout run side by side, since each of them keeps
 # only a few cores busy for most of its time
 ci: sram-views
-	$(MAKE) -j 3 ci-slice ci-top ci-layout
+	$(MAKE) -j 4 ci-slice ci-top ci-eco ci-layout
 
 ci-signoff: sram-views
 	$(MAKE) -j 2 ci-slice ci-top
@@ -256,6 +258,10 @@ ci-slice:
 
 ci-top:
 	$(SIGNOFF) run signoff/mbr_top.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
+
+# the ECO of release 1.2 on its patched copy of the rtl, bench and model
+ci-eco: eco-sources
+	$(SIGNOFF) run signoff/mbr_top_eco.toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/ci/mbr_top_eco
 
 ci-layout: ci-flow
 	$(MAKE) -j 1 check-floorplan-case own-checks-cases ci-early

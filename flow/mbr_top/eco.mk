@@ -75,3 +75,58 @@ $(ECO)/eqcheck/report.json: $(ECO)/final/final.odb $(ECO)/synth/synth.v $(EQCHEC
 
 .PHONY: eco-eqcheck
 eco-eqcheck: $(ECO)/eqcheck/report.json
+
+# the project's own checks on the ECO'd top, as own-checks runs them on release 1.1's
+ECO_SIGNOFF_OUT = $(SIGNOFF_OUT)/mbr_top_eco
+ECO_RTL_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mbr_top.json'))['files']))")
+
+.PHONY: own-checks-eco xcheck-eco slvt-share-eco scan-shift-eco flat-timing-eco slice-budgets-eco
+
+own-checks-eco: xcheck-eco slvt-share-eco scan-shift-eco flat-timing-eco slice-budgets-eco
+
+xcheck-eco: eco-sources
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_eco_rtl \
+	  $(foreach file,$(ECO_RTL_FILES),--replace $(file)=$(ECO_SOURCES)/$(file))
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_eco_synth \
+	  --netlist $(ECO)/synth/synth.v --netlist $(BUILD)/mbr_slice/synth/synth.v
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_eco_final \
+	  --netlist $(ECO)/final/final.v --netlist $(BUILD)/mbr_slice/final/final.v
+
+slvt-share-eco:
+	$(SLVT_SHARE) $(ECO)/synth/synth.v
+	$(SLVT_SHARE) $(ECO)/final/final.v
+
+# the ECO changes no chain, so the top's chains of release 1.1 stand
+scan-shift-eco:
+	$(SCAN_SHIFT) --level mbr_top --out $(CHECKS)/scan_shift/mbr_top_eco \
+	  --netlist $(ECO)/final/final.v --netlist $(BUILD)/mbr_slice/final/final.v \
+	  --chains $(BUILD)/mbr_top/place/scan_chains.txt $(SLICE_CHAINS)
+
+flat-timing-eco:
+	$(FLAT_TIMING) --top mbr_top --out $(CHECKS)/flat_timing/mbr_top_eco $(call FLAT_MODES,mbr_top) \
+	  --netlist $(ECO_SIGNOFF_OUT)/layout/final.v \
+	  --spef SS=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef --spef FF=$(ECO_SIGNOFF_OUT)/parasitics/FF.spef \
+	  --block-netlist mbr_slice=$(SIGNOFF_OUT)/mbr_slice/layout/final.v \
+	  --block-spef SS=$(SIGNOFF_OUT)/mbr_slice/parasitics/SS.spef --block-spef FF=$(SIGNOFF_OUT)/mbr_slice/parasitics/FF.spef
+
+slice-budgets-eco:
+	$(MAKE) slice-budgets SLICE_BUDGET_TOP=$(ECO)/final/final SLICE_BUDGET_OUT=$(CHECKS)/slice_budgets_eco
+
+# the ECO's sign-off reads the slice's run of the same make signoff, so it comes after the levels;
+# with nothing open in it, it runs with the release bars
+ECO_SIGNOFF_FLAGS ?= --release
+
+.PHONY: signoff-eco
+signoff-eco: eco sram-views
+	$(SIGNOFF) run signoff/mbr_top_eco.toml -j $(SIGNOFF_JOBS) $(ECO_SIGNOFF_FLAGS) --out $(ECO_SIGNOFF_OUT)
+
+# the proof must refuse release 1.1's netlist against the patched rtl
+.PHONY: eco-eqcheck-case
+eco-eqcheck-case: $(ECO)/synth/synth.v $(EQCHECK_JOB)
+	@EQCHECK_BLACKBOXES="$(BLOCKS_mbr_top)" $(EQCHECK_JOB) mbr_top $(BUILD)/mbr_top/final/final.v $(ECO)/synth \
+	  $(ECO)/eqcheck_case "$(CLOCKS_mbr_top)" > /dev/null
+	@job=$$(cd $(ECO)/eqcheck_case && pwd -P); \
+	if (cd $$job && $(EQCHECK_RUN) job.yaml > run.log 2>&1); then \
+	  echo "release 1.1's netlist: proved equal to the patched rtl, but should differ"; exit 1; \
+	elif grep -q "Verdict: NOT-EQUIVALENT" $$job/run.log; then tail -1 $$job/run.log | cut -c1-200; \
+	else tail -1 $$job/run.log; echo "release 1.1's netlist: the proof ended without a verdict of difference"; exit 1; fi
