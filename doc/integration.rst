@@ -23,10 +23,15 @@ is an estimate.
 Hand-off
 --------
 
-``make handoff`` writes the views of both levels from the routed databases,
-with a manifest that names the command, commit, corner and mode of each file
-and compares each SPEF with the layout's own extraction. The slice's views are
-included so that the block can be timed flat across both levels.
+``make handoff`` writes the views of both levels from their routed databases
+and takes each level's parasitics from the sign-off run that read its layout.
+The top is that of release 1.2, the ECO on the routed top of release 1.1, with
+its layout in build/eco/final and its sign-off run in
+build/signoff/mbr_top_eco. The make variables ``HANDOFF_TOP_LAYOUT`` and
+``HANDOFF_TOP_SIGNOFF`` name another pair of folders, for example
+build/mbr_top/final and build/signoff/mbr_top for the top of release 1.1. The
+slice's views are included so that the block can be timed flat across both
+levels.
 
 ========================= ======================================================
 Files, for each level     Contents
@@ -35,10 +40,10 @@ Files, for each level     Contents
                           SRAM cells empty, as the kit has abstracts only
 ``LEVEL.lef``             abstract: outline, signal pins, supply pins and
                           obstructions
-``LEVEL_SS.lib`` and      timing model of each corner in the ``func`` mode, with
-``_TT``, ``_FF``          extracted parasitics and the routed clock tree
-``LEVEL_SS.spef`` and     extracted parasitics, one file for each corner's
-``_TT``, ``_FF``          session, from the kit's one set of RC rules
+``LEVEL_SS.lib`` and      timing model of each corner in the ``func`` mode, on
+``_TT``, ``_FF``          that corner's SPEF and the routed clock tree
+``LEVEL_SS.spef`` and     parasitics of each corner as the level's sign-off run
+``_TT``, ``_FF``          extracted and timed them
 ``LEVEL.v``               final netlist without supply pins or physical cells
 ``LEVEL_pg.v``            final netlist with supply pins and physical cells
 ``LEVEL_func.sdc``,       constraints of each mode as plain SDC, with every port
@@ -47,13 +52,39 @@ Files, for each level     Contents
 ``LEVEL_budgets.txt``     port budgets of both modes as a table
 ``LEVEL.def``,            final DEF and database
 ``LEVEL.odb``
-``MANIFEST``, ``MD5SUMS`` list of the files and their checksums
+``MANIFEST``              each file's source, corner or mode, commit, SHA-256
+                          checksum and the verdict of its level's sign-off run
+``MD5SUMS``               MD5 checksums of every file, the manifest included
 ========================= ======================================================
 
-Each timing model was written in a session of its own corner, on the SPEF of
-that session, from the functional constraints without their input drivers,
-since the model would otherwise count the driver into every arc. The slice's
-SS model is the same file as the one that the top's layout read.
+Each SPEF is a copy of the file that the level's sign-off run timed. It is
+taken only from a run whose report names the DEF handed off, with the same
+checksum, and that extracted and timed the corner. The kit has one set of RC
+rules, so the three SPEF files of a level are the same file. The hand-off
+stops when a run does not meet these conditions, when a SPEF leaves a loaded
+driver of the level without parasitics, and when a copied file no longer
+matches its source. ``make handoff-spef-case`` shows the refusals on small
+cases. A GDS that the run did not read is named in the manifest as not
+signed off.
+
+Each timing model is written in a session of its own corner, on that corner's
+SPEF, from the functional constraints without their input drivers, since the
+model would otherwise count the driver into every arc. The slice's models
+therefore differ from its views that the top's layout and sign-off read,
+which rest on the layout tool's own extraction. That extraction gives the
+top 99.3 pF of wire capacitance against the sign-off's 90.8 pF, and the
+slice 20.5 pF against 18.6 pF.
+
+The hand-off was run from the layouts of release 1.1, with the top's
+variables set to its folders, in 80 seconds on 4 threads (4 seconds when
+nothing has changed, since the manifest is written afresh at every call). The
+slice's parasitics came from a sign-off run of its DEF with the release bars
+(``SIGNOFF PASS``), and the top's from a sign-off run of its DEF whose verdict
+is ``SIGNOFF FAIL`` on the check ``levels`` alone, because the slice's run
+beside it had read older RTL files. The top's GDS had been merged again from
+the same DEF after that run, and the manifest names it as not signed off.
+With the default folders the hand-off stops at the top's SPEF, since the
+ECO's sign-off run does not exist yet.
 
 Outline and placement
 ---------------------
@@ -128,7 +159,9 @@ Clock       SS         TT         FF
 =========== ========== ========== ==========
 
 Release 1.0's hand-off gave 268.1, 202.9 and 166.8 ps for ``clk`` and 53.5,
-39.2 and 31.7 ps for ``apb_clk``.
+39.2 and 31.7 ps for ``apb_clk``. The hand-off of release 1.1's layouts on
+the sign-off's parasitics gave 286.1, 216.1 and 177.4 ps for ``clk`` and
+61.9, 44.9 and 35.8 ps for ``apb_clk``, at the registers that it chose.
 
 Port budgets
 ------------
@@ -140,8 +173,12 @@ register whose arrival lies nearest the mean of its clock's tree at every
 corner. In release 1.1 the ``clk`` ports count from
 ``u_admission.u_park/g_window[0].g_bank[0].g_row[3].row_data[0]$_DFF_P_/CLK``
 and the ``apb_clk`` ports from ``u_reset.u_apb_sync.stage2$_DFF_PN0_/CLK``.
-The hand-off chooses them anew from the layout that it reads (in release 1.0
-they were a stage row bit of queue 3 and ``u_apb/apb_prdata[31]``). The
+The hand-off chooses them anew from the layout and parasitics that it reads
+(in release 1.0 they were a stage row bit of queue 3 and
+``u_apb/apb_prdata[31]``, and on the sign-off's parasitics of release 1.1's
+layouts
+``u_admission.u_park/g_window[0].g_bank[0].head_data[37]$_DFF_P_/CLK`` and
+``u_apb/request_wdata[7]$_SDFFE_PP0P_/CLK``). The
 minimum external delay of every port is 0. Inputs were timed with a
 ``BUFx4_ASAP7_75t_R`` driver and outputs with a 10 fF load.
 
