@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -34,6 +35,7 @@ DIE_LAYER = "Die area"
 MACRO_STYLE = (0xffa040, 0xc06000, 0, 2)
 BLOCK_STYLE = (0x00e0ff, 0x00e0ff, 1, 2)
 DIE_STYLE = (0xffffff, 0xffffff, 1, 2)
+MARK_STYLE = (0xffffff, 0xffffff, 0, 1)
 DRAWING_WORKERS = 4
 
 
@@ -96,6 +98,9 @@ parser.add_argument("gds")
 parser.add_argument("png")
 parser.add_argument("width", nargs="?", type=int, default=1600)
 parser.add_argument("--lef", nargs="*", default=[], help="LEFs giving the size of macros that are empty in the GDS (added to MACRO_LEFS)")
+parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="draw only this box, in um")
+parser.add_argument("--mark", nargs=3, metavar=("DEF", "PATTERN", "LEF"),
+                    help="fill the cells of the DEF whose names match the pattern, sized by the LEF")
 args = parser.parse_args()
 if not 100 <= args.width <= 8000:
     fail(f"width {args.width} is outside 100 to 8000 pixels")
@@ -147,6 +152,32 @@ drawn = [(name, numbers[name], *style) for name, *style in LAYER_STYLES if has_s
 if not drawn:
     fail(f"{top.name} has no shapes on {', '.join(name for name, *_ in LAYER_STYLES)}")
 
+# marked cells, from their places in the DEF, on another scratch layer
+marked = 0
+if args.mark:
+    def_path, pattern, lef_path = args.mark
+    masters = lef_sizes([lef_path])
+    if not os.path.isfile(def_path):
+        fail(f"no DEF at {def_path}")
+    units = None
+    mark_number = next((number, 0) for number in range(2000, 3000) if (number, 0) not in used)
+    mark_layer = layout.layer(*mark_number)
+    place = re.compile(r"^\s*- (\S+) (\S+) .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\w+)")
+    for line in open(def_path):
+        if units is None and line.startswith("UNITS DISTANCE MICRONS"):
+            units = float(line.split()[3])
+        match = place.match(line)
+        if not match or not fnmatch.fnmatchcase(match.group(1).replace("\\", ""), pattern):
+            continue
+        if units is None or match.group(2) not in masters:
+            fail(f"cannot size {match.group(1)} ({match.group(2)}) from {lef_path}")
+        width, height = masters[match.group(2)]
+        x, y = int(match.group(3)) / units, int(match.group(4)) / units
+        top.shapes(mark_layer).insert(db.DBox(x, y, x + width, y + height))
+        marked += 1
+    if not marked:
+        fail(f"no cell of {def_path} matches {pattern}")
+
 # view
 view = lay.LayoutView()
 view.set_config("background-color", "#000000")
@@ -173,6 +204,8 @@ if empty:
 die = style_node(die_source, *DIE_STYLE)
 die.set_upper_hier_level(1, False)
 view.insert_layer(view.end_layers(), die)
+if marked:
+    view.insert_layer(view.end_layers(), style_node(f"{mark_number[0]}/0@1", *MARK_STYLE))
 
 # draw
 view.max_hier()
@@ -181,6 +214,10 @@ if box.empty():
     fail(f"{top.name} has an empty bounding box")
 margin = 0.01 * max(box.width(), box.height())
 target = box.enlarged(margin, margin)
+if args.window:
+    target = db.DBox(*args.window)
+    if target.empty() or not target.overlaps(box):
+        fail(f"window {args.window} lies outside the die")
 height = max(1, round(args.width * target.height() / target.width()))
 try:
     if os.path.exists(args.png):
@@ -201,4 +238,4 @@ macro_count = sum(1 for _ in placements) if empty else 0
 blocks_text = ", ".join(f"{count} {name}" for name, count in sorted(blocks.items())) or "no blocks"
 layer_names = " ".join(name.split()[0] for name, number, *_ in sorted(drawn, key=lambda layer: layer[1]))
 print(f"{top.name}: die {box.width():.3f} x {box.height():.3f} um, {blocks_text}, {macro_count} macros, "
-      f"layers {layer_names} into {args.png} ({args.width}x{height}, {os.path.getsize(args.png)} bytes, {time.time() - start:.1f} s)")
+      f"layers {layer_names}{f', {marked} cells marked' if marked else ''} into {args.png} ({args.width}x{height}, {os.path.getsize(args.png)} bytes, {time.time() - start:.1f} s)")

@@ -130,3 +130,11 @@ eco-eqcheck-case: $(ECO)/synth/synth.v $(EQCHECK_JOB)
 	  echo "release 1.1's netlist: proved equal to the patched rtl, but should differ"; exit 1; \
 	elif grep -q "Verdict: NOT-EQUIVALENT" $$job/run.log; then tail -1 $$job/run.log | cut -c1-200; \
 	else tail -1 $$job/run.log; echo "release 1.1's netlist: the proof ended without a verdict of difference"; exit 1; fi
+
+# the new cells, filled white, in the bridge at the west end of the band
+$(ECO)/final/eco_cells.png: $(ECO)/final/final.gds scripts/layout_picture.py
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 1200 --window 0 114 16 132 \
+	  --mark $(ECO)/final/final.def "u_apb/eco_gate_*" $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef > $@.log 2>&1 || (cat $@.log; exit 1)
+	@cat $@.log
+
+eco-picture: $(ECO)/final/eco_cells.png
