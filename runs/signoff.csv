@@ -35,3 +35,22 @@ mbr_top,setup_slack_ns,0.049437
 mbr_top,synth_cells,48391
 mbr_top,timed_endpoints,56148
 mbr_top,wire_length_um,569052
+mbr_top_eco,bench_issue_per_kcycle,1999
+mbr_top_eco,bench_latency_slice0,9
+mbr_top_eco,bench_latency_slice1,9
+mbr_top_eco,bench_latency_slice2,9
+mbr_top_eco,bench_latency_slice3,9
+mbr_top_eco,bench_parked_issue_per_kcycle,1998
+mbr_top_eco,cell_area_um2,9741.83
+mbr_top_eco,core_area_um2,57310.1
+mbr_top_eco,die_area_um2,58349.2
+mbr_top_eco,excepted_endpoints,260
+mbr_top_eco,exceptions,16
+mbr_top_eco,hold_slack_ns,0.010195
+mbr_top_eco,max_delays_ns,11.111
+mbr_top_eco,period_ns,1.111
+mbr_top_eco,power_mw,72.4186
+mbr_top_eco,setup_slack_ns,0.049437
+mbr_top_eco,synth_cells,48010
+mbr_top_eco,timed_endpoints,56148
+mbr_top_eco,wire_length_um,569120
