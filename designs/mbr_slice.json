@@ -71,7 +71,7 @@
       "+test=rowrun +seed=1",
       "+test=reweight +seed=1",
       "+test=credits,fetch +seed=1",
-      "+test=reset +seed=1",
+      "+test=reset,flush +seed=1",
       "+test=apb +seed=1"
     ],
     "timescale": "1ns/1ps",
