@@ -78,13 +78,13 @@
    "+test=order +seed=1",
    "+test=bucket,buckets +seed=1",
    "+test=throttle,fill +seed=1",
-   "+test=park,older +seed=1",
+   "+test=park,older,outside +seed=1",
    "+test=starve +seed=1",
    "+test=reweight,rowrun +seed=1",
    "+test=credits,apb +seed=1",
-   "+test=reset,beside +seed=1",
+   "+test=reset,beside,flush +seed=1",
    "+test=parked,lowest +seed=1",
-   "+test=parkflow +seed=1"
+   "+test=parkflow,apberr +seed=1"
   ],
   "timescale": "1ns/1ps"
  },
