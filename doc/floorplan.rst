@@ -171,6 +171,19 @@ strip north of the site, and the global route overflowed there and over
 reaches the west over every layer, and the overflow fell to about 115 tracks
 before the ring and the density were changed.
 
+ECO cells of release 1.2
+------------------------
+
+Release 1.2 adds 19 cells to release 1.1's routed top, all in the APB bridge
+at the west edge of the band, between x 1.6 and 4.6 and y 119.3 and 125.8.
+They decode the word address that the ``request_address`` flops hold (x 2.3
+to 4.1, y 121.5 to 126.9) and gate the response's load and error, whose gates
+stand beside them. The logic density there is about half, so the fillers of
+that stretch of rows gave the sites, and the detailed placer legalized the new
+cells alone, with every other cell locked. The AND2 that now drives the load
+of ``apb_prdata`` stands at (1.674, 119.34), 0.5 to 1.9 above the three
+buffers that it drives.
+
 Pins
 ----
 
