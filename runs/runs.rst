@@ -49,6 +49,11 @@ top sign-off 8                244afcb   sign-off   +49.4     0        +10.2     
 slice release 1.1             3fcf289   sign-off   +35.1     0        +14.8     0          0         22,153   3,216      release_1_1.rst
 top release 1.1               3fcf289   sign-off   +49.4     0        +10.2     0          0         57,408   9,740      release_1_1.rst
 own checks 6                  3fcf289   own checks +49.4     0        +10.2     --         --        --       --         release_1_1.rst
+ECO, first run                1837c95   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      eco_1.rst
+slice release 1.2             b552f9c   sign-off   +35.1     0        +14.8     0          0         22,153   3,216      release_1_2.rst
+top of 1.1, release 1.2       b552f9c   sign-off   +49.4     0        +10.2     0          0         57,408   9,740      release_1_2.rst
+ECO'd top, release 1.2        b552f9c   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      release_1_2.rst
+own checks 7                  b552f9c   own checks +49.4     0        +10.2     --         --        --       --         release_1_2.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
