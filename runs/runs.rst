@@ -50,6 +50,8 @@ slice release 1.1             3fcf289   sign-off   +35.1     0        +14.8     
 top release 1.1               3fcf289   sign-off   +49.4     0        +10.2     0          0         57,408   9,740      release_1_1.rst
 own checks 6                  3fcf289   own checks +49.4     0        +10.2     --         --        --       --         release_1_1.rst
 ECO, first run                1837c95   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      eco_1.rst
+mutant tests, both levels     2a32e38   mutants    --        --       --        --         --        --       --         mutant_tests_1.rst
+hand-off parasitics           b111fb8   hand-off   --        --       --        --         --        --       --         handoff_spef_1.rst
 slice release 1.2             b552f9c   sign-off   +35.1     0        +14.8     0          0         22,153   3,216      release_1_2.rst
 top of 1.1, release 1.2       b552f9c   sign-off   +49.4     0        +10.2     0          0         57,408   9,740      release_1_2.rst
 ECO'd top, release 1.2        b552f9c   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      release_1_2.rst
