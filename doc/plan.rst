@@ -1546,3 +1546,171 @@ table compares the ECO's final layout with release 1.1's final top: ports,
 pins, pin order, outline and clock tree unchanged, and no start cell moved or
 removed. Its own goals are no cell moved, at most 40 cells added and at most
 120 nets rerouted.
+
+ECO of release 1.3
+------------------
+
+Release 1.3 gives every APB access in which ``rst_n`` is asserted a defined
+result. It is a second ECO, on the routed top of release 1.2, made the same
+way: release 1.2's RTL, scripts, patches and database stay as they are, the
+change is a further patch applied after release 1.2's to a copy, and a
+scripted stage edits release 1.2's final database. The slices are unchanged.
+
+Cause
+~~~~~
+
+Edges are counted as in *Interface of the memory bandwidth regulator*:
+``apb_clk`` edge 1 samples the setup phase and, for a normal access to a ready
+core, raises the bridge's ``request``. ``c1`` to ``c4`` are the following
+``clk`` edges, 1.111 ns apart, and the first comes within one ``clk`` period
+of edge 1.
+
+* ``c1``, ``c2``: the core's synchronizer of ``request`` takes it;
+  ``request_sync`` is high after ``c2``.
+* ``c3``: ``access_valid`` rises (``request_sync`` high, ``request_seen``
+  low), with the address, write flag and data.
+* ``c4``: the register file loads ``read_data``, a write takes effect, and
+  ``acknowledge`` rises. ``c4`` comes at most 4.44 ns after edge 1, so always
+  before edge 2.
+* edge 2 and edge 3: the bridge's synchronizer of ``acknowledge`` takes it.
+* edge 4: the bridge sees the synchronized acknowledge, loads ``apb_prdata``
+  from ``read_data`` and raises ``apb_pready``, which edge 5 samples.
+
+A fall of ``rst_n`` at time ``t`` clears the core reset synchronizer at once.
+At the next ``clk`` edge, ``E1``, the reset control loads 0 into
+``rst_core_n`` and into ``core_ready``; from ``E2``, one ``clk`` edge later,
+every core register with a reset takes it, among them ``access_valid``,
+``acknowledge`` and, in release 1.2, ``u_registers.read_data``. The bridge's
+synchronizer of ``core_ready`` sees the fall two ``apb_clk`` edges after the
+edge that first samples it, and the bridge then ends a transfer that has had
+no acknowledge with an error.
+
+Where the acknowledge was raised and stays up across edge 2 (``E2`` after
+edge 2), the bridge takes the response at edge 4, but ``read_data`` was
+cleared at ``E2``: before edge 4 the access ends without an error and with
+0; at edge 4 the flops change while the bridge samples them, and the data are
+not defined. That is design review ECO-3, and the row ``apb-core-reset``.
+
+Change at the ports
+~~~~~~~~~~~~~~~~~~~
+
+``u_registers.read_data`` loses its reset. It changes only at a ``clk`` edge
+at which ``access_valid`` is high, and ``access_valid`` is high for one cycle
+in each transfer, one edge before the acknowledge rises. Once the core has
+answered, its answer therefore stays in ``read_data`` through a core reset
+until the next access, and the bridge takes it whenever it sees the
+acknowledge. Where the reset clears the acknowledge before the bridge's
+synchronizer samples it, the bridge sees ``core_ready`` fall and ends the
+access with an error and read data 0, as for a core reset earlier in the
+access. ``read_data`` is read by nothing but the bridge, and only at an
+acknowledge, so its value after power-up is never seen.
+
+Let ``R`` be the ``apb_clk`` edge at which the bridge raises ``request``: edge
+1 of a normal access, edge 2 of one whose setup phase is sampled at the edge
+after the previous access ended (design review ECO-4), later after an APB
+reset. For a fall of ``rst_n`` at time ``t`` during the access:
+
+========================================= =============================================
+``rst_n`` falls                           Result
+========================================= =============================================
+before ``R``                              error, read data 0, no effect
+between ``R`` and ``R + 1``, with two or  error, read data 0, no effect
+more ``clk`` edges after the fall up to
+edge ``R + 1``
+between ``R`` and ``R + 1``, with at most the read data that the core answered, and
+one ``clk`` edge after the fall up to     its effect, without an error
+edge ``R + 1``
+after ``R + 1``                           the read data and effect that the core
+                                          answered, without an error
+========================================= =============================================
+
+A fall before ``c3`` gives no answer at all; a fall between ``c3`` and the last
+two ``clk`` periods before ``R + 1`` gives an answer whose acknowledge is
+cleared before the bridge's synchronizer samples it. Where ``E2`` comes with
+edge ``R + 1`` itself, the synchronizer may resolve either way, and the
+access ends with one of the two results, never with other data. A write that
+the core answered took effect before the reset, which then returns the
+register, like every other core register, to its reset value; a write ended
+with an error was not performed or was cleared by the same reset, so after the
+reset both leave the register file at its reset values. An access to an
+undecoded word ends with an error either way. An access whose setup phase is
+sampled at the first or second ``apb_clk`` edge after ``rst_n`` rises still
+finds the core not ready and ends with an error in 2 cycles. A reset of the
+APB domain alone, and the error response to undecoded words, are as in
+release 1.2. The cycle counts of every access are unchanged.
+
+Gate-level change
+~~~~~~~~~~~~~~~~~
+
+In release 1.2's routed top the reset reaches the D logic of the 32
+``u_registers.read_data`` flops at two pins, both B inputs of AND2 gates whose
+A input is ``access_valid``:
+
+* ``u_registers/_05912_``, ``access_valid`` AND ``rst_core_n``, the load term,
+  whose B pin is driven by the inverter ``rebuffer5115`` from the QN pin of
+  the ``rst_core_n`` flop, and which drives eight gates of the read data's
+  load logic;
+* ``u_registers/_06557_``, NOT ``access_valid`` AND ``rst_core_n``, the hold
+  term, whose B pin is on ``net11059``, a net of the core reset's buffer tree
+  with ten loads.
+
+The fan-out of both gates, through 1,194 and 127 nets, ends at the D pins of
+the 32 ``read_data`` flops and nowhere else, and no other pin of the flops'
+fan-in cone is on the core reset's tree. With both B pins tied high, the D
+logic is the RTL's ``if (access_valid) read_data <= read_value``. The script
+finds the flops by name, the reset tree from the ``rst_core_n`` flop's QN pin
+through inverters and buffers, the fan-in cone of the flops' D pins up to
+registers, and every pin of the cone on the tree; it checks that each such
+pin's net, counted through the inverters, is ``rst_core_n`` itself (so that
+it is tied high), that each gate with such a pin reaches no other register,
+and stops otherwise.
+
+Metal alone
+~~~~~~~~~~~
+
+The change needs a constant 1 and no new logic, so it can be made in metal
+alone. The layout has three tie-high cells: two in the reset synchronizers,
+and ``_25254_`` (TIEHIx1, at 2.0, 132.8 um), whose net holds the unused set
+and reset pins of the four synchronizer flops high. The script takes the
+tie-high cell nearest to the two pins and connects both B pins to its net. No
+cell is added, removed, resized or moved, the fillers stay, and the base
+layers are unchanged; the ``[frozen]`` table keeps ``base_layers``.
+``rebuffer5115`` is left in place with no load, as a spare inverter.
+
+Routing and timing
+~~~~~~~~~~~~~~~~~~
+
+Three nets change their pins: the tie-high net, which gains two loads about
+15 um east and 16 um south of the cell, ``net11059``, which loses one of ten
+loads, and ``net5115``, which loses its only load. They lose their wires, the
+global route is updated incrementally, and the detailed router routes them
+again; the router may rip up a few neighbours. The estimates for the ECO's own
+goals are 0 cells added and 6 nets rerouted, and the goals allow 0 and 12. No
+cell moves.
+
+The timing arcs from ``rst_core_n`` into ``read_data`` go away, and the other
+paths keep their cells and wires; ``net11059`` drives one gate fewer. The
+crossing from ``read_data`` to ``apb_prdata`` keeps its gates and bound. The
+tie net carries no transition.
+
+Resets and modes
+~~~~~~~~~~~~~~~~
+
+An APB reset and the scan shift mode see the same logic as before: the scan
+enable deselects the D pins in shift mode, the chains keep their order, and
+the reset synchronizers keep their tie-high net. A core reset no longer
+clears ``read_data``; every other register keeps its reset. Because
+``read_data`` has no reset, a four-state simulation holds X in it until the
+first access, which reaches no output.
+
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the top's locked limits and
+release 1.2's modes, views, crossings and power sources. Its synthesized
+netlist is the synthesis of the RTL with both patches, and the equivalence
+checks compare the ECO's netlist with it; release 1.2's netlist against it
+must fail. The ``[frozen]`` table compares the final layout with release 1.2's
+final top: ports, pins, pin order, outline, clock tree, placement and base
+layers. Its own goals are no cell moved, no cell added and at most 12 nets
+rerouted.
