@@ -1,8 +1,4 @@
-set corners {ss ff}
-set ::clock_tree_built 1
-source [file join [file dirname [info script]] open.tcl]
-set block [ord::get_db_block]
-set db [ord::get_db]
+source [file join [file dirname [info script]] eco_common.tcl]
 
 # registers of the bridge whose next state changes
 proc register {pattern} {
@@ -16,31 +12,6 @@ set registers [dict create]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match {u_apb/*$_*} $name]} { dict set registers [string map {\\ {}} $name] $inst }
-}
-
-proc pin_net {inst pin} {
-    set net [[$inst findITerm $pin] getNet]
-    if {$net eq "NULL"} { error "ECO: [$inst getName]/$pin is unconnected" }
-    return $net
-}
-
-proc driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    error "ECO: net [$net getName] has no cell driver"
-}
-
-proc loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend found $iterm }
-    }
-    return $found
-}
-
-proc buffer {inst} {
-    string match {BUF*} [[$inst getMaster] getName]
 }
 
 set address {}
@@ -124,11 +95,8 @@ for {set bit 0} {$bit < 10} {incr bit} {
     dict set nets a$bit [lindex $address $bit]
 }
 
-# the global route follows the edits from here on
 remove_fillers
-set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-global_route -start_incremental
+start_incremental_route
 
 # new nets first, then the cells on them, each cell named after its output net with
 # gate_ inserted, since a cell and a net of one name break netlist readers; the three
@@ -199,35 +167,11 @@ foreach inst $added {
 }
 check_placement -verbose
 
-# the touched nets lose their wires and are routed again
-set touched [dict values $nets]
-foreach net $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-}
-global_route -end_incremental -congestion_report_file $out/congestion.rpt
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer $top_layer -verbose 1
+reroute [dict values $nets]
 
 # every row filled again, as the final stage fills it
 filler_placement [lsearch -all -inline $physical_cells FILLER*]
 global_connect
 check_placement -verbose
 
-drt::check_drc -output_file $out/drc.rpt
-set violations [router_violations $out/drc.rpt]
-puts "router violations: $violations"
-run_hook finished
-
-write_db $out/final.odb
-write_def $out/final.def
-write_verilog -remove_cells $::physical_cells $out/final.v
-write_verilog $out/final_physical.v
-
-extract_wires final
-report_clock_skew > $out/skew.rpt
-report_stage final
-report_cells $out/cells.rpt
-report_checks -path_delay max -through [get_nets u_apb/eco_*] -group_path_count 5 -digits 1 > $out/eco_paths.rpt
-report_checks -path_delay min -through [get_nets u_apb/eco_*] -group_path_count 5 -digits 1 >> $out/eco_paths.rpt
-if {$violations} { error "$violations router violations" }
+finish_eco [list -through [get_nets u_apb/eco_*]]

@@ -100,7 +100,7 @@ parser.add_argument("width", nargs="?", type=int, default=1600)
 parser.add_argument("--lef", nargs="*", default=[], help="LEFs giving the size of macros that are empty in the GDS (added to MACRO_LEFS)")
 parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"), help="draw only this box, in um")
 parser.add_argument("--mark", nargs=3, metavar=("DEF", "PATTERN", "LEF"),
-                    help="fill the cells of the DEF whose names match the pattern, sized by the LEF")
+                    help="fill the cells of the DEF whose names match a pattern, sized by the LEFs (lists separated by commas)")
 args = parser.parse_args()
 if not 100 <= args.width <= 8000:
     fail(f"width {args.width} is outside 100 to 8000 pixels")
@@ -156,7 +156,7 @@ if not drawn:
 marked = 0
 if args.mark:
     def_path, pattern, lef_path = args.mark
-    masters = lef_sizes([lef_path])
+    masters = lef_sizes(lef_path.split(","))
     if not os.path.isfile(def_path):
         fail(f"no DEF at {def_path}")
     units = None
@@ -167,7 +167,7 @@ if args.mark:
         if units is None and line.startswith("UNITS DISTANCE MICRONS"):
             units = float(line.split()[3])
         match = place.match(line)
-        if not match or not fnmatch.fnmatchcase(match.group(1).replace("\\", ""), pattern):
+        if not match or not any(fnmatch.fnmatchcase(match.group(1).replace("\\", ""), one) for one in pattern.split(",")):
             continue
         if units is None or match.group(2) not in masters:
             fail(f"cannot size {match.group(1)} ({match.group(2)}) from {lef_path}")

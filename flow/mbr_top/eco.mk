@@ -2,7 +2,7 @@
 # model stay as they are, and the patches in eco/ are applied to a copy of them
 ECO := $(BUILD)/eco
 ECO_SOURCES := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
 ECO_COPIED := rtl tb model
 
 $(ECO_SOURCES)/inputs.md5: FORCE
