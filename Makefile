@@ -2,6 +2,7 @@ include tools/tools.mk
 include flow/asap7.mk
 -include flow/mbr_top/top.mk
 -include flow/mbr_top/eco.mk
+-include flow/mbr_top/eco_1_3.mk
 -include scripts/checks.mk
 include model/murphi/model.mk
 .DEFAULT_GOAL := all
@@ -38,6 +39,7 @@ all-levels:
 	$(MAKE) LEVEL=mbr_slice gds views
 	$(MAKE) LEVEL=mbr_top gds
 	$(MAKE) eco
+	$(MAKE) eco13
 
 STAGES := floorplan place cts grt route final
 
@@ -232,11 +234,13 @@ signoff-levels: all-levels sram-views
 	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
 	done; exit $$status
 
+# every configuration, releases 1.1 and 1.2 included, and the own checks of the current top
 signoff:
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) -k own-checks own-checks-eco || status=1; \
+	$(MAKE) signoff-1-3 || status=1; \
+	$(MAKE) -k own-checks-1-3 || status=1; \
 	exit $$status
 
 # continuous integration: the sign-off command's early groups, the slice's flow, and each level's constraints
@@ -245,10 +249,10 @@ CI_JOBS ?= $(shell nproc)
 
 .PHONY: ci ci-signoff ci-slice ci-top ci-eco ci-layout ci-early
 
-# the two levels' checks and the slice's layout run side by side, since each of them keeps
+# the slice's and the current top's checks and the slice's layout run side by side, since each keeps
 # only a few cores busy for most of its time
 ci: sram-views
-	$(MAKE) -j 4 ci-slice ci-top ci-eco ci-layout
+	$(MAKE) -j 3 ci-slice ci-top ci-layout
 
 ci-signoff: sram-views
 	$(MAKE) -j 2 ci-slice ci-top
@@ -256,8 +260,9 @@ ci-signoff: sram-views
 ci-slice:
 	$(SIGNOFF) run signoff/mbr_slice.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_slice
 
-ci-top:
-	$(SIGNOFF) run signoff/mbr_top.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
+# the current release's top, release 1.3, on its patched copy of the rtl, bench and model
+ci-top: eco13-sources
+	$(SIGNOFF) run signoff/mbr_top_1_3.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top_1_3
 
 # the ECO of release 1.2 on its patched copy of the rtl, bench and model
 ci-eco: eco-sources
@@ -280,11 +285,11 @@ HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# each level's final layout and the sign-off run that read it; release 1.2's top is the ECO on
-# release 1.1's routed top, and HANDOFF_TOP_LAYOUT=build/mbr_top/final with
-# HANDOFF_TOP_SIGNOFF=build/signoff/mbr_top hands off release 1.1's top instead
-HANDOFF_TOP_LAYOUT ?= $(BUILD)/eco/final
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mbr_top_eco
+# each level's final layout and the sign-off run that read it; release 1.3's top is the second
+# ECO, on release 1.2's routed top, and HANDOFF_TOP_LAYOUT=build/eco/final with
+# HANDOFF_TOP_SIGNOFF=build/signoff/mbr_top_eco hands off release 1.2's top instead
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/eco13/final
+HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mbr_top_1_3
 HANDOFF_LAYOUT_mbr_slice := $(BUILD)/mbr_slice/final
 HANDOFF_LAYOUT_mbr_top = $(HANDOFF_TOP_LAYOUT)
 HANDOFF_SIGNOFF_mbr_slice := $(BUILD)/signoff/mbr_slice

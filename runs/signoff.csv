@@ -54,3 +54,22 @@ mbr_top_eco,setup_slack_ns,0.049437
 mbr_top_eco,synth_cells,48010
 mbr_top_eco,timed_endpoints,56148
 mbr_top_eco,wire_length_um,569120
+mbr_top_1_3,bench_issue_per_kcycle,1999
+mbr_top_1_3,bench_latency_slice0,9
+mbr_top_1_3,bench_latency_slice1,9
+mbr_top_1_3,bench_latency_slice2,9
+mbr_top_1_3,bench_latency_slice3,9
+mbr_top_1_3,bench_parked_issue_per_kcycle,1998
+mbr_top_1_3,cell_area_um2,9741.83
+mbr_top_1_3,core_area_um2,57310.1
+mbr_top_1_3,die_area_um2,58349.2
+mbr_top_1_3,excepted_endpoints,260
+mbr_top_1_3,exceptions,16
+mbr_top_1_3,hold_slack_ns,0.010195
+mbr_top_1_3,max_delays_ns,11.111
+mbr_top_1_3,period_ns,1.111
+mbr_top_1_3,power_mw,72.4186
+mbr_top_1_3,setup_slack_ns,0.049437
+mbr_top_1_3,synth_cells,47750
+mbr_top_1_3,timed_endpoints,56148
+mbr_top_1_3,wire_length_um,569120

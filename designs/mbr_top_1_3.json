@@ -1,0 +1,114 @@
+{
+ "top": "mbr_top",
+ "files": [
+  "build/eco13/src/rtl/mbr_top.v",
+  "build/eco13/src/rtl/mbr_admission.v",
+  "build/eco13/src/rtl/mbr_apb_bridge.v",
+  "build/eco13/src/rtl/mbr_buckets.v",
+  "build/eco13/src/rtl/mbr_clock_gate.v",
+  "build/eco13/src/rtl/mbr_config_register.v",
+  "build/eco13/src/rtl/mbr_crossbar.v",
+  "build/eco13/src/rtl/mbr_crossbar_queue.v",
+  "build/eco13/src/rtl/mbr_egress.v",
+  "build/eco13/src/rtl/mbr_egress_fifo.v",
+  "build/eco13/src/rtl/mbr_egress_port.v",
+  "build/eco13/src/rtl/mbr_ingress.v",
+  "build/eco13/src/rtl/mbr_ingress_age.v",
+  "build/eco13/src/rtl/mbr_lanes.v",
+  "build/eco13/src/rtl/mbr_occupancy.v",
+  "build/eco13/src/rtl/mbr_park.v",
+  "build/eco13/src/rtl/mbr_registers.v",
+  "build/eco13/src/rtl/mbr_release.v",
+  "build/eco13/src/rtl/mbr_reset_control.v",
+  "build/eco13/src/rtl/mbr_reset_sync.v",
+  "build/eco13/src/rtl/mbr_reweight.v",
+  "build/eco13/src/rtl/mbr_rf_128x64.v",
+  "build/eco13/src/rtl/mbr_slice.v",
+  "build/eco13/src/rtl/mbr_slice_enqueue.v",
+  "build/eco13/src/rtl/mbr_slice_first.v",
+  "build/eco13/src/rtl/mbr_slice_input.v",
+  "build/eco13/src/rtl/mbr_slice_pick.v",
+  "build/eco13/src/rtl/mbr_slice_rows.v",
+  "build/eco13/src/rtl/mbr_slice_rr.v",
+  "build/eco13/src/rtl/mbr_slice_selector.v",
+  "build/eco13/src/rtl/mbr_slice_slot.v",
+  "build/eco13/src/rtl/mbr_slice_window.v",
+  "build/eco13/src/rtl/mbr_sp_256x64.v",
+  "build/eco13/src/rtl/mbr_sync2.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.111,
+   "target_ns": 1.111
+  },
+  {
+   "port": "apb_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "apb_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "mbr_tb",
+  "files": [
+   "build/eco13/src/model/mbr_model.sv",
+   "build/eco13/src/tb/mbr_tb.sv"
+  ],
+  "inc": [
+   "build/eco13/src/tb"
+  ],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=latency,batches +seed=1",
+   "+test=order +seed=1",
+   "+test=bucket,buckets +seed=1",
+   "+test=throttle,fill +seed=1",
+   "+test=park,older,outside +seed=1",
+   "+test=starve +seed=1",
+   "+test=reweight,rowrun +seed=1",
+   "+test=credits,apb +seed=1",
+   "+test=reset,beside,flush +seed=1",
+   "+test=parked,lowest +seed=1",
+   "+test=parkflow,apberr +seed=1",
+   "+test=corereset,backtoback +seed=1"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/plan.rst",
+ "model": "build/eco13/src/model/mbr_model.sv",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_128x64",
+  "mbr_slice"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/mbr_top/settings.tcl",
+  "sdc": [
+   "constraints/mbr_top_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_issue_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
