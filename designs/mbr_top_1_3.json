@@ -79,13 +79,12 @@
    "+test=bucket,buckets +seed=1",
    "+test=throttle,fill +seed=1",
    "+test=park,older,outside +seed=1",
-   "+test=starve +seed=1",
+   "+test=starve,corereset,backtoback +seed=1",
    "+test=reweight,rowrun +seed=1",
    "+test=credits,apb +seed=1",
    "+test=reset,beside,flush +seed=1",
    "+test=parked,lowest +seed=1",
-   "+test=parkflow,apberr +seed=1",
-   "+test=corereset,backtoback +seed=1"
+   "+test=parkflow,apberr +seed=1"
   ],
   "timescale": "1ns/1ps"
  },
