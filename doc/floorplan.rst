@@ -184,6 +184,17 @@ cells alone, with every other cell locked. The AND2 that now drives the load
 of ``apb_prdata`` stands at (1.674, 119.34), 0.5 to 1.9 above the three
 buffers that it drives.
 
+Metal change of release 1.3
+---------------------------
+
+Release 1.3 adds no cell. Two AND2 gates of the register file's read data
+logic, at (17.496, 115.29) and (11.988, 117.18), take a constant 1 from the
+tie-high cell ``_25254_`` at (1.998, 132.84) at the band's west edge, which
+already held the unused set and reset pins of the reset synchronizers. The
+tie net's new branches reach up to 16 um east and 18 um south through the
+bridge. The inverter that fed one of the two pins stays in place without a
+load.
+
 Pins
 ----
 

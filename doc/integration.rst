@@ -217,13 +217,12 @@ Reset           Minimum length                           Clock during it
 ``apb_rst_n``   4 rising edges of ``apb_clk``            ``apb_clk`` must run
 =============== ======================================== ===============================
 
-A core reset that starts while an APB access is under way ends it with an
-error if the core has not answered yet. If the core has answered, the access
-can end without an error and with undefined read data, since the register
-file's read data is cleared while the bridge takes it. The software or the
-reset controller must therefore not assert ``rst_n`` during an APB access
-whose result it needs. This case is open: the read data register keeps its
-reset in release 1.2.
+A core reset may start at any time, also during an APB access. The access
+then ends either with the core's answer and no error, or with an error, read
+data 0 and no effect, as *Interface of the memory bandwidth regulator*
+states for each place of the reset's fall (section APB registers). Either
+way the register file holds its reset values afterwards, so software that
+sees a core reset rewrites the configuration.
 
 Issue credits after reset
 -------------------------

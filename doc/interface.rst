@@ -235,12 +235,46 @@ An access to an undecoded word passes through the handshake like any other,
 so it takes the cycles of a normal access and its error comes with the
 response.
 
-While the core domain is in reset, or when ``core_ready`` falls during an
-access before the core has answered it, the access completes with
-``apb_pslverr`` high and read data 0, and changes nothing. A core reset that
-starts after the core has answered can end the access without an error, and
-its read data is then not defined, so ``rst_n`` must not be asserted during an
-APB access whose result is needed. While the APB domain is in reset, ``apb_pready`` is low and no
+While the core domain is in reset, the access completes with ``apb_pslverr``
+high and read data 0, and changes nothing. An access whose setup phase is
+sampled at the first or second ``apb_clk`` edge after ``rst_n`` rises still
+finds the core not ready and ends so in 2 cycles.
+
+A core reset that starts during an access ends it with one of two results:
+the read data and effect that the core answered, without an error, or
+``apb_pslverr`` high, read data 0 and no effect. Which one follows from the
+time at which ``rst_n`` falls, counted from edge ``R``, the ``apb_clk`` edge
+at which the bridge passes the access to the core. ``R`` is edge 1 of a normal
+access (the edge that samples the setup phase), edge 2 of an access whose
+setup phase is sampled at the edge after the previous access ended, and later
+after an APB reset.
+
+============================================== ===========================================
+``rst_n`` falls                                Result
+============================================== ===========================================
+before edge ``R``                              error, read data 0, no effect
+after edge ``R``, with two or more rising      error, read data 0, no effect
+edges of ``clk`` from the fall up to edge
+``R + 1``
+after edge ``R``, with at most one rising      the core's answer, without an error
+edge of ``clk`` from the fall up to edge
+``R + 1``
+after edge ``R + 1``                           the core's answer, without an error
+============================================== ===========================================
+
+With ``clk`` at 1.111 ns, an access answers in this way when ``rst_n`` falls
+in the last 1.1 to 2.2 ns before edge ``R + 1`` (by the phase of the clocks) or later. Where the second
+``clk`` edge after the fall coincides with edge ``R + 1``, either result can
+occur. A write that the core answered has taken effect when the reset returns
+every core register to its reset value, so after the reset the register file
+reads its reset values after either result. An access to an undecoded word
+ends with an error in every case. The cycle counts of the table above are
+unchanged. In releases 1.1 and 1.2 the register file's read data was cleared
+by the core reset, so an access that the core had answered and whose reset
+fell after edge ``R + 1`` could end without an error and with read data 0 or
+undefined.
+
+While the APB domain is in reset, ``apb_pready`` is low and no
 access is taken. The bridge starts a transfer from a setup phase, and also
 from an access phase that it finds while it is idle, so an access whose setup
 phase fell inside the APB reset synchronizer is still answered.
@@ -305,6 +339,6 @@ two lanes to one slice                              both are written into that s
 enqueue and issue on one queue in one cycle         the issue takes the old head; the enqueue sees the updated queue
 issue reads the link of a tail being written        the new link is used (bypass)
 enqueue to a queue whose last entry just issued     the queue is treated as empty; the request becomes its head
-APB access during a core reset                      error response, no effect
+APB access during a core reset                      error response and no effect, or the core's answer (section APB registers)
 APB access during an APB reset                      not accepted
 =================================================== ======================================================================
