@@ -22,6 +22,17 @@ gatesyn ref --top "$level" $libs $boxes --remove-port scan_out --findings "$job/
     -o "$job/in/ref.v" $(cat "$synth/files.txt")
 perl -0pe "s/(module\s+$level\s*\([^;]*?),\s*scan_out\s*\)/\$1)/s; s/(module\s+$level\s*\([^;]*?)\bscan_out\s*,\s*/\$1/s; s/\boutput\s*(\[\d+:\d+\])?\s*scan_out\s*;/wire \$1 scan_out;/" \
     "$netlist" > "$job/in/net.v"
+
+# an ECO that drops a register's reset keeps the register's name, whose suffix from synthesis
+# still says that it has one, and the checker then pairs nothing with it: EQCHECK_RENAME, a
+# perl substitution, renames such instances in the proof's copy of the netlist, as synthesis
+# of the patched rtl names them; no connection changes
+if [ -n "${EQCHECK_RENAME:-}" ]; then
+    renamed=$(perl -ne "\$count += ($EQCHECK_RENAME); END { print \$count + 0 }" "$job/in/net.v")
+    if [ "$renamed" -eq 0 ]; then echo "EQCHECK_RENAME matches no instance" >&2; exit 1; fi
+    perl -i -pe "$EQCHECK_RENAME" "$job/in/net.v"
+    echo "renamed $renamed instances in the proof's copy of the netlist" >&2
+fi
 cp -r "$synth/stages" "$job/in/stages"
 
 list() { printf "'%s'" "$1"; shift; for item in "$@"; do printf ", '%s'" "$item"; done; }
