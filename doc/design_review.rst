@@ -31,6 +31,17 @@ patched bridge with the register file and reset control, which is not part of
 the project. Two of the four findings are behaviours of release 1.1 that the
 plan had described wrongly.
 
+A sixth round (ECO-5 to ECO-10) reviewed the ECO plan of release 1.3 after
+its script had first run with a tie-high net. A reviewer who had no part in it
+read the statement of work, the plan, the interface and the integration notes,
+and tried the bridge, register file and reset control of both releases in a
+zero-delay simulation, which is not part of the project: 36,000 accesses
+with core resets of random length, 36,000 at exactly 40 ns, 18,000 with APB
+resets alone and 36,000 with both resets overlapping, against the table's two
+results. None broke the change. The reviewer also checked the routed
+netlist's reset paths into the read data by script. Metastability, real
+delays and crosstalk were reasoned about only.
+
 A serious fault loses, duplicates or reorders requests, starves a port or an
 instance, or misses a target of the statement of work. A medium fault costs
 throughput in a case outside the targets, or makes a flow step fail until the
@@ -401,17 +412,71 @@ floorplan is changed.
        with 0, or with undefined data. Release 1.1 does the same, and the plan
        had said that the response then follows the decode.
      - medium
-     - None in this release, whose RTL change is limited to the error
-       response. The plan and the interface now state the behaviour, and the
-       interface asks that ``rst_n`` stay high during an APB access whose
-       result is needed. Removing the reset of the read data register would
-       close it in a later release.
-     - none; the case is listed as open in the integration notes
+     - Release 1.2 stated the behaviour and asked that ``rst_n`` stay high
+       during an access whose result is needed. Release 1.3 removes the reset
+       of the read data register, so the bridge takes the core's answer
+       whenever it sees the acknowledge.
+     - ``test=corereset`` in release 1.3's bench, which fails on release
+       1.2's register file
    * - ECO-4
      - An access whose setup phase is sampled at the edge after the previous
        access ended takes 6 cycles, since the previous acknowledge is still in
        the synchronizer. The interface and the plan said 5.
      - minor
      - Wording. The interface gives both counts.
-     - none; the testbench leaves an idle cycle between accesses and checks
-       at least 5
+     - ``test=backtoback`` in release 1.3's bench, which checks 6 cycles
+       without an idle cycle and 5 after one
+   * - ECO-5
+     - The plan named no change to the testbench, the reference model, the
+       interface or the integration notes, which still described release
+       1.2, and the interface's table of meeting cases still gave an error
+       for every access during a core reset.
+     - medium
+     - The plan names the bench's tests, the interface gives the result for
+       each place of the reset's fall and what releases 1.1 and 1.2 did, and
+       the integration notes drop the restriction on ``rst_n``.
+     - ``test=corereset``
+   * - ECO-6
+     - The chosen tie-high net also holds the asynchronous set pins of the
+       four reset synchronizer flops. A 30 um branch of it through the logic
+       would expose those pins to coupling, which the sign-off does not
+       judge.
+     - medium
+     - Each reset pin joins the net of its own AND gate's other input, which
+       gives the same logic with under a micron of wire and no tie net.
+     - the sign-off's ``equiv`` and ``frozen`` checks of release 1.3
+   * - ECO-7
+     - The three tie-high cells stand within a micron of each other, so the
+       nearest one was a fragile choice, and the plan's distances were off.
+     - minor
+     - Gone with ECO-6; the distances are corrected.
+     - the ECO stage's own checks
+   * - ECO-8
+     - ``request_seen`` resets high, but the core's synchronizer of
+       ``request`` is cleared by the same reset, so ``request_seen`` is 0
+       again at the first running edge. A request still held then would be
+       taken again. What prevents it is the reset's minimum length: the
+       bridge drops the request about 31 ns after the fall, and the core runs
+       again 43 ns after it at the earliest. Resets of 12 to 20 ns, below
+       the minimum, took 292 of 10,800 accesses twice in the reviewer's
+       simulation. The bridge's comment gives the wrong reason.
+     - minor
+     - The plan states the bound as a condition of the result table. The
+       comment stays in the frozen RTL of release 1.1.
+     - ``test=corereset``, whose resets are of minimum length
+   * - ECO-9
+     - A fall of ``rst_n`` within the setup window of a ``clk`` edge can
+       make that edge the first of the reset or not, which moves the clear of
+       the acknowledge by a period, so a second boundary exists besides the
+       one that the plan named.
+     - minor
+     - The plan states both boundaries, and the interface says that either
+       result can occur at them.
+     - none; the testbench places every fall away from the ``clk`` edges
+   * - ECO-10
+     - A write that ends with an error after the core performed it acts on
+       the traffic for up to six ``clk`` cycles before the reset clears it,
+       so "no effect" holds only once the reset has cleared the core.
+     - minor
+     - The interface and the plan say so.
+     - none; no test observes the traffic ports in those cycles

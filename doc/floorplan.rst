@@ -188,11 +188,9 @@ Metal change of release 1.3
 ---------------------------
 
 Release 1.3 adds no cell. Two AND2 gates of the register file's read data
-logic, at (17.496, 115.29) and (11.988, 117.18), take a constant 1 from the
-tie-high cell ``_25254_`` at (1.998, 132.84) at the band's west edge, which
-already held the unused set and reset pins of the reset synchronizers. The
-tie net's new branches reach up to 16 um east and 18 um south through the
-bridge. The inverter that fed one of the two pins stays in place without a
+logic, at (17.496, 115.29) and (11.988, 117.18), east of the bridge, take
+their B pin from the net of their own A pin, with under a micron of new wire
+each. The inverter that fed one of the two pins stays in place without a
 load.
 
 Pins

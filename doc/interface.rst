@@ -264,10 +264,13 @@ after edge ``R + 1``                           the core's answer, without an err
 
 With ``clk`` at 1.111 ns, an access answers in this way when ``rst_n`` falls
 in the last 1.1 to 2.2 ns before edge ``R + 1`` (by the phase of the clocks) or later. Where the second
-``clk`` edge after the fall coincides with edge ``R + 1``, either result can
-occur. A write that the core answered has taken effect when the reset returns
-every core register to its reset value, so after the reset the register file
-reads its reset values after either result. An access to an undecoded word
+``clk`` edge after the fall coincides with edge ``R + 1``, or the fall itself
+coincides with a ``clk`` edge, either result can occur. The table holds for a
+core reset of at least its minimum length. A write that the core answered has
+taken effect when the reset returns every core register to its reset value,
+so after the reset the register file reads its reset values after either
+result. A write that ends with an error can still have been performed, and
+act on the traffic for up to six ``clk`` cycles, before the reset clears it. An access to an undecoded word
 ends with an error in every case. The cycle counts of the table above are
 unchanged. In releases 1.1 and 1.2 the register file's read data was cleared
 by the core reset, so an access that the core had answered and whose reset

@@ -1662,36 +1662,60 @@ finds the flops by name, the reset tree from the ``rst_core_n`` flop's QN pin
 through inverters and buffers, the fan-in cone of the flops' D pins up to
 registers, and every pin of the cone on the tree; it checks that each such
 pin's net, counted through the inverters, is ``rst_core_n`` itself (so that
-it is tied high), that each gate with such a pin reaches no other register,
-and stops otherwise.
+a constant 1 replaces it), that each gate with such a pin reaches no other
+register, and stops otherwise.
 
 Metal alone
 ~~~~~~~~~~~
 
-The change needs a constant 1 and no new logic, so it can be made in metal
-alone. The layout has three tie-high cells: two in the reset synchronizers,
-and ``_25254_`` (TIEHIx1, at 2.0, 132.8 um), whose net holds the unused set
-and reset pins of the four synchronizer flops high. The script takes the
-tie-high cell nearest to the two pins and connects both B pins to its net. No
-cell is added, removed, resized or moved, the fillers stay, and the base
-layers are unchanged; the ``[frozen]`` table keeps ``base_layers``.
-``rebuffer5115`` is left in place with no load, as a spare inverter.
+The change needs a constant 1 on one input of each AND2 and no new logic, so
+it can be made in metal alone. On an AND gate a 1 at one input equals the
+other input there, so each B pin joins the net of its own gate's A pin:
+``_05912_``/B joins ``net6899`` (``access_valid`` from its inverter) and
+``_06557_``/B joins ``_06536_`` (the QN pin of the ``access_valid`` flop). The
+wires are under a micron long and need no tie cell. The layout has three
+tie-high cells at the band's west edge, 10 to 18 um away, but the net of the
+only one that is not a synchronizer's D input also holds the asynchronous set
+pins of the four reset synchronizer flops, and a long branch of it through
+the logic would expose those pins to coupling (design review ECO-6). The
+script checks that each gate is an AND gate with another input off the reset
+tree, and stops otherwise. No cell is added, removed, resized or moved, the
+fillers stay, and the base layers are unchanged; the ``[frozen]`` table keeps
+``base_layers``. ``rebuffer5115`` is left in place with no load, as a spare
+inverter.
 
 Routing and timing
 ~~~~~~~~~~~~~~~~~~
 
-Three nets change their pins: the tie-high net, which gains two loads about
-15 um east and 16 um south of the cell, ``net11059``, which loses one of ten
+Four nets change their pins: ``net6899`` and ``_06536_``, which gain one pin
+each on a gate that they already reach, ``net11059``, which loses one of ten
 loads, and ``net5115``, which loses its only load. They lose their wires, the
 global route is updated incrementally, and the detailed router routes them
 again; the router may rip up a few neighbours. The estimates for the ECO's own
-goals are 0 cells added and 6 nets rerouted, and the goals allow 0 and 12. No
+goals, stated with the first form of the change (a tie-high net and three
+nets), are 0 cells added and 6 nets rerouted, and the goals allow 0 and 12. No
 cell moves.
 
 The timing arcs from ``rst_core_n`` into ``read_data`` go away, and the other
-paths keep their cells and wires; ``net11059`` drives one gate fewer. The
-crossing from ``read_data`` to ``apb_prdata`` keeps its gates and bound. The
-tie net carries no transition.
+paths keep their cells. ``access_valid`` and its complement drive one more
+gate input each, on the way into the same gates. The crossing from
+``read_data`` to ``apb_prdata`` keeps its gates and bound.
+
+Conditions of the result table
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table holds for a core reset of at least its minimum length (40 ns and 8
+``clk`` edges). A request that the reset cut off is not taken again because
+the bridge ends the access with an error, and drops ``request``, at most three
+``apb_clk`` edges after ``E1``, about 31 ns after the fall, while the core's
+first running edge comes at least 3 ``clk`` edges after ``rst_n`` rises, 43 ns
+after the fall at the earliest. The reset of ``request_seen`` does not stop it,
+since the core's synchronizer of ``request`` is cleared by the same reset.
+Besides ``E2`` meeting edge ``R + 1``, a fall of ``rst_n`` within the setup
+window of a ``clk`` edge can make that edge ``E1`` or not, which moves ``E2``
+by a period, so either result can occur there too. A write ended with an
+error may have been performed at ``c4`` and act on the traffic for up to six
+``clk`` cycles before ``E2`` clears it with every other core register.
 
 Resets and modes
 ~~~~~~~~~~~~~~~~
@@ -1713,4 +1737,8 @@ checks compare the ECO's netlist with it; release 1.2's netlist against it
 must fail. The ``[frozen]`` table compares the final layout with release 1.2's
 final top: ports, pins, pin order, outline, clock tree, placement and base
 layers. Its own goals are no cell moved, no cell added and at most 12 nets
-rerouted.
+rerouted. The testbench and reference model are patched too: ``test=corereset``
+puts a core reset of minimum length in each cycle of an access, at places
+that give both results, for RW reads and writes, RO and RC reads and undecoded
+words, over the whole ``clk`` phase, and checks each result by the table;
+``test=backtoback`` measures accesses without an idle cycle.

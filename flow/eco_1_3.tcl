@@ -106,36 +106,30 @@ foreach entry $entries {
         [[$entry getMTerm] getName] [[$entry getNet] getName] [dict size $seen]]
 }
 
-# the tie-high cell nearest the pins gives the constant, so no cell is added
-set xs [lmap entry $entries { lindex [[$entry getInst] getLocation] 0 }]
-set ys [lmap entry $entries { lindex [[$entry getInst] getLocation] 1 }]
-set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-set tie ""
-foreach inst [$block getInsts] {
-    if {![string match {TIEHI*} [[$inst getMaster] getName]]} continue
-    if {[output_net $inst] eq "NULL"} continue
-    lassign [$inst getLocation] tx ty
-    set distance [expr {abs($tx - $x) + abs($ty - $y)}]
-    if {$tie eq "" || $distance < $best} {
-        set tie $inst
-        set best $distance
-    }
-}
-if {$tie eq ""} { error "ECO: no tie-high cell with a net" }
-set constant [output_net $tie]
-lassign [$tie getLocation] tx ty
-puts [format "ECO: tie-high %s at (%.3f, %.3f), net %s with %d loads" [$tie getName] \
-    [expr {$tx / 1000.0}] [expr {$ty / 1000.0}] [$constant getName] [llength [loads $constant]]]
-
-# the edit: each pin leaves the reset tree for the tie-high net
+# a constant 1 on one input of an AND gate equals its other input there, so each pin joins
+# the net of another input of its own gate: no cell and no long wire, and no tie net that
+# also holds asynchronous pins
 start_incremental_route
-set touched [list $constant]
+set touched {}
 foreach entry $entries {
-    set net [$entry getNet]
-    if {$net ni $touched} { lappend touched $net }
+    set inst [$entry getInst]
+    if {![string match {AND*} [[$inst getMaster] getName]]} { error "ECO: [$inst getName] is no AND gate" }
+    set partner ""
+    foreach iterm [$inst getITerms] {
+        if {$iterm eq $entry || ![$iterm isInputSignal]} continue
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![dict exists $polarity $net]} { set partner $iterm }
+    }
+    if {$partner eq ""} { error "ECO: [$inst getName] has no input off the reset tree" }
+    set old [$entry getNet]
+    set new [$partner getNet]
+    foreach net [list $old $new] {
+        if {$net ni $touched} { lappend touched $net }
+    }
     $entry disconnect
-    $entry connect $constant
+    $entry connect $new
+    puts [format "ECO: %s/%s from %s to %s, the net of its pin %s" [$inst getName] [[$entry getMTerm] getName] \
+        [$old getName] [$new getName] [[$partner getMTerm] getName]]
 }
 puts "ECO: nets touched: [lmap net $touched { $net getName }]"
 

@@ -13,7 +13,7 @@ gds = "build/eco13/final/final.gds"
 [frozen]
 start = "build/eco/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "release 1.3 keeps the register file's answer through a core reset by tying two reset pins of its read data logic high, in metal alone on the routed top of release 1.2"
+reason = "release 1.3 keeps the register file's answer through a core reset: two reset pins of its read data logic join their gates' other inputs, in metal alone on the routed top of release 1.2"
 
 # the ECO's own goals, twice the estimates of the ECO plan
 [[goal]]

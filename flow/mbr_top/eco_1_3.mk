@@ -64,10 +64,10 @@ $(ECO13)/final/final.png: $(ECO13)/final/final.gds scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py $< $@ > $@.log 2>&1 || (cat $@.log; exit 1)
 	@cat $@.log
 
-# the two tied gates, filled white, and the tie-high cell in the band's west end
+# the two AND gates whose reset pins now join their own access_valid inputs, filled white
 $(ECO13)/final/eco_cells.png: $(ECO13)/final/final.gds scripts/layout_picture.py
-	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 1200 --window 0 108 24 138 \
-	  --mark $(ECO13)/final/final.def "u_registers/_05912_,u_registers/_06557_,_25254_" \
+	$(PYTHON_EXE) scripts/layout_picture.py $< $@ 1200 --window 6 108 26 126 \
+	  --mark $(ECO13)/final/final.def "u_registers/_05912_,u_registers/_06557_" \
 	  $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef,$(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef > $@.log 2>&1 || (cat $@.log; exit 1)
 	@cat $@.log
 
@@ -76,9 +76,13 @@ eco13-synth: $(ECO13)/synth/synth.v
 eco13: $(ECO13)/final/final.gds eco13-synth
 eco13-picture: $(ECO13)/final/final.png $(ECO13)/final/eco_cells.png
 
-# the ECO's netlist proved equal to the rtl with both patches
+# the ECO's netlist proved equal to the rtl with both patches; the read data flops keep their
+# names, whose suffix says synchronous reset, so the proof's copy names them as the patched
+# rtl's synthesis does
+ECO13_RENAME := s/(u_registers\/read_data\[\d+\])\$$_SDFFE_PP0P_/$$1\$$_DFFE_PP_/g
+
 $(ECO13)/eqcheck/report.json: $(ECO13)/final/final.odb $(ECO13)/synth/synth.v $(EQCHECK_JOB)
-	EQCHECK_BLACKBOXES="$(BLOCKS_mbr_top)" $(EQCHECK_JOB) mbr_top $(ECO13)/final/final.v $(ECO13)/synth $(@D) "$(CLOCKS_mbr_top)" > /dev/null
+	EQCHECK_RENAME='$(ECO13_RENAME)' EQCHECK_BLACKBOXES="$(BLOCKS_mbr_top)" $(EQCHECK_JOB) mbr_top $(ECO13)/final/final.v $(ECO13)/synth $(@D) "$(CLOCKS_mbr_top)" > /dev/null
 	cd $$(cd $(@D) && pwd -P) && $(EQCHECK_RUN) job.yaml > run.log 2>&1 || (tail -3 run.log; exit 1)
 	@tail -1 $(@D)/run.log | cut -c1-160
 
@@ -87,7 +91,7 @@ eco13-eqcheck: $(ECO13)/eqcheck/report.json
 
 # the proof must refuse release 1.2's netlist against the rtl with both patches
 eco13-eqcheck-case: $(ECO13)/synth/synth.v $(ECO)/final/final.odb $(EQCHECK_JOB)
-	@EQCHECK_BLACKBOXES="$(BLOCKS_mbr_top)" $(EQCHECK_JOB) mbr_top $(ECO)/final/final.v $(ECO13)/synth \
+	@EQCHECK_RENAME='$(ECO13_RENAME)' EQCHECK_BLACKBOXES="$(BLOCKS_mbr_top)" $(EQCHECK_JOB) mbr_top $(ECO)/final/final.v $(ECO13)/synth \
 	  $(ECO13)/eqcheck_case "$(CLOCKS_mbr_top)" > /dev/null
 	@job=$$(cd $(ECO13)/eqcheck_case && pwd -P); \
 	if (cd $$job && $(EQCHECK_RUN) job.yaml > run.log 2>&1); then \
