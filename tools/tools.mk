@@ -16,6 +16,8 @@ PNR_RUN       = $(PNR) -exit
 PNR_HOOKS     = $(CURDIR)/tools/pnr_hooks.tcl
 EQCHECK_JOB   = tools/eqcheck_job.sh
 EQCHECK_RUN   = $(EQCHECK) --config
+# true where a finished proof's log gives a difference, not just no answer
+EQCHECK_DIFFERS = grep -q "Verdict: NOT-EQUIVALENT"
 SIGNOFF_DIR  ?= /opt/signoff
 
 export PNR_HOOKS SIGNOFF_DIR
