@@ -128,7 +128,7 @@ eco-eqcheck-case: $(ECO)/synth/synth.v $(EQCHECK_JOB)
 	@job=$$(cd $(ECO)/eqcheck_case && pwd -P); \
 	if (cd $$job && $(EQCHECK_RUN) job.yaml > run.log 2>&1); then \
 	  echo "release 1.1's netlist: proved equal to the patched rtl, but should differ"; exit 1; \
-	elif grep -q "Verdict: NOT-EQUIVALENT" $$job/run.log; then tail -1 $$job/run.log | cut -c1-200; \
+	elif $(EQCHECK_DIFFERS) $$job/run.log; then tail -1 $$job/run.log | cut -c1-200; \
 	else tail -1 $$job/run.log; echo "release 1.1's netlist: the proof ended without a verdict of difference"; exit 1; fi
 
 # the new cells, filled white, in the bridge at the west end of the band

@@ -96,7 +96,7 @@ eco13-eqcheck-case: $(ECO13)/synth/synth.v $(ECO)/final/final.odb $(EQCHECK_JOB)
 	@job=$$(cd $(ECO13)/eqcheck_case && pwd -P); \
 	if (cd $$job && $(EQCHECK_RUN) job.yaml > run.log 2>&1); then \
 	  echo "release 1.2's netlist: proved equal to release 1.3's rtl, but should differ"; exit 1; \
-	elif grep -q "Verdict: NOT-EQUIVALENT" $$job/run.log; then tail -1 $$job/run.log | cut -c1-200; \
+	elif $(EQCHECK_DIFFERS) $$job/run.log; then tail -1 $$job/run.log | cut -c1-200; \
 	else tail -1 $$job/run.log; echo "release 1.2's netlist: the proof ended without a verdict of difference"; exit 1; fi
 
 # the project's own checks on release 1.3's top
