@@ -25,11 +25,12 @@ Hand-off
 
 ``make handoff`` writes the views of both levels from their routed databases
 and takes each level's parasitics from the sign-off run that read its layout.
-The top is that of release 1.2, the ECO on the routed top of release 1.1, with
-its layout in build/eco/final and its sign-off run in
-build/signoff/mbr_top_eco. The make variables ``HANDOFF_TOP_LAYOUT`` and
+The top is that of release 1.3, the second ECO, on the routed top of release
+1.2, with its layout in build/eco13/final and its sign-off run in
+build/signoff/mbr_top_1_3. The make variables ``HANDOFF_TOP_LAYOUT`` and
 ``HANDOFF_TOP_SIGNOFF`` name another pair of folders, for example
-build/mbr_top/final and build/signoff/mbr_top for the top of release 1.1. The
+build/eco/final and build/signoff/mbr_top_eco for the top of release 1.2, or
+build/mbr_top/final and build/signoff/mbr_top for that of release 1.1. The
 slice's views are included so that the block can be timed flat across both
 levels.
 
@@ -384,8 +385,8 @@ What the chip must provide
 * L2 slices that react to ``req_throttle`` within 8 cycles and keep the
   request rules above.
 * An APB requester on ``apb_clk`` that treats ``apb_pslverr`` as the end of
-  an access to an undecoded word or to a core in reset, and keeps ``rst_n``
-  high during an access whose result it needs.
+  an access to an undecoded word or to a core in reset, and rewrites the
+  configuration after a core reset.
 * Routes to the pins on their layers and within the pin spans above.
 * The VDD and VSS bumps at the positions above, over the block's M9 straps.
 * The process and thermal monitor in the monitor site.
