@@ -84,7 +84,7 @@ Equivalence
 -----------
 
 The sign-off's ``equiv`` proved the ECO's netlist equal to the synthesis of
-the RTL with both patches. eqcheck (``make eco13-eqcheck``) first ended
+the RTL with both patches. The equivalence tool (``make eco13-eqcheck``) first ended
 without an answer after its 400 s budget, having found no relation between the
 registers of the two designs. Runs with the reset named, with the registers
 that no reset sets chosen after it, without the synthesis hints, with 600 s,
@@ -92,16 +92,11 @@ and with the other tie-high net gave the same. The 32 read data flops keep
 their names, whose suffix from synthesis (``$_SDFFE_PP0P_``) says
 synchronous reset, while the patched RTL's synthesis names them
 ``$_DFFE_PP_``. With the proof's copy of the netlist renamed so
-(``EQCHECK_RENAME`` in tools/eqcheck_job.sh, which changes no connection and
-stops if it matches nothing), eqcheck proved the second run's netlist equal in
-2 minutes::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace, ...
-
-and found release 1.2's netlist, renamed the same way, different from the RTL
-with both patches (``make eco13-eqcheck-case``)::
-
-    Verdict: NOT-EQUIVALENT (exit 1)
+(``EQCHECK_RENAME`` in the equivalence job under tools/, which changes no
+connection and stops if it matches nothing), the tool proved the second run's
+netlist equal in 2 minutes, with a checked certificate, and found release
+1.2's netlist, renamed the same way, different from the RTL with both patches
+(``make eco13-eqcheck-case``).
 
 A rename that matches no instance stops the job (``EQCHECK_RENAME matches no
 instance``), as a run of the case with a wrong pattern showed.
