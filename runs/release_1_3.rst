@@ -161,5 +161,7 @@ Not run or not checked
   which an error-ended write was performed (ECO-10).
 * The equivalence tool proves the netlist only with the read data flops renamed in its
   copy; without it the proof ended without an answer (runs/eco_2.rst).
-* CI's dry run was of commit d7a709d, before the ECO's second run, with an
-  equivalence job of 3 threads beside it in its first six minutes.
+* CI's dry run ran after the release run, from a fresh clone of this
+  record's commit b7b79e5, alone on the machine: 933 s, exit 0. An earlier
+  one of commit d7a709d took 936 s with an equivalence job of 3 threads beside
+  it in its first six minutes.
