@@ -58,8 +58,8 @@ ECO'd top, release 1.2        b552f9c   sign-off   +49.4     0        +10.2     
 own checks 7                  b552f9c   own checks +49.4     0        +10.2     --         --        --       --         release_1_2.rst
 ECO 1.3, tie-high net         a8ee3e4   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      eco_2.rst
 ECO 1.3, AND inputs           1365723   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      eco_2.rst
-CI dry run                    d7a709d   CI         --        --       --        --         --        --       --         README.rst
-CI dry run, alone             b7b79e5   CI         --        --       --        --         --        --       --         README.rst
+CI dry run                    d7a709d   CI         --        --       --        --         --        --       --         ci_1.rst
+CI dry run, alone             b7b79e5   CI         --        --       --        --         --        --       --         ci_1.rst
 slice release 1.3             68a481c   sign-off   +35.1     0        +14.8     0          0         22,153   3,216      release_1_3.rst
 top of 1.1, release 1.3       68a481c   sign-off   +49.4     0        +10.2     0          0         57,408   9,740      release_1_3.rst
 top of 1.2, release 1.3       68a481c   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      release_1_3.rst
