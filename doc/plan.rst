@@ -1742,3 +1742,139 @@ puts a core reset of minimum length in each cycle of an access, at places
 that give both results, for RW reads and writes, RO and RC reads and undecoded
 words, over the whole ``clk`` phase, and checks each result by the table;
 ``test=backtoback`` measures accesses without an idle cycle.
+
+Grade of 1.0 GHz
+----------------
+
+Release 1.4 adds a second speed grade of release 1.3's function, with ``clk``
+at 1.0 ns. Both levels are implemented again from the RTL with both releases'
+patches, in the 0.9 GHz grade's outlines and with its ports, pin shapes and
+pin order, so that the chip's floorplan takes either grade. Everything else
+stays as in the rest of this specification: the corners, the 5% derates, the
+uncertainties of 35 ps and 8 ps, the port delays of 560 ps, 450 ps and 5 ns,
+``apb_clk`` and the ``shift`` mode at 10 ns, the SLVT limit of 25% of each
+level's cells, the IR drop shares and every figure counted in cycles. The grade
+is reached by synthesis, placement, the clock tree, sizing and the choice of
+threshold voltage; neither the RTL nor the testbench changes.
+
+Budgets at 1.0 ns
+~~~~~~~~~~~~~~~~~
+
+After the setup uncertainty, 965 ps of each period remain between two
+registers. The port delays are fixed, so the paths inside the top lose the
+whole 111 ps.
+
+========================================= ============= ============= ================
+Path                                      At 1.111 ns   At 1.0 ns     Inside the level
+========================================= ============= ============= ================
+``req*_valid``, ``req*_data`` to register 560 ps out    560 ps out    405 ps
+register to ``req*_ready``, throttle      560 ps out    560 ps out    405 ps
+register to ``iss*_valid``, ``iss*_data`` 450 ps out    450 ps out    515 ps
+``iss*_credit`` to register               450 ps out    450 ps out    515 ps
+slice port, top's side                    540 ps        480 ps
+slice port, slice's side                  536 ps        485 ps
+APB ports                                 5 ns          5 ns          5 ns of 10 ns
+``rst_n`` assertion, clock crossings      1,111 ps      1,000 ps
+========================================= ============= ============= ================
+
+The slice boundary is split again about evenly. In the 0.9 GHz grade the top's
+side of the slice ports took at most 507.6 ps (``iss_data`` of ``u_slice1``
+into an egress FIFO's clock gate enable) and 502.2 ps (``rst_n`` of
+``u_slice1`` from the core reset register), and the slice's side at most
+about 500 ps (``wgt_value`` into the selector's score registers). Both sides
+must therefore gain about 20 ps, which the threshold choice below gives to
+each, and 480 ps for the top with 485 ps for the slice keeps the two gains
+alike. The share holds in all four orientations for the reason given in the
+slice port budgets. The own budget check measures the top's side against
+480 ps.
+
+The slice's state loop starts at the ``u_bst0`` read, 218 ps from the clock
+in the register file's typical view and 240 ps with its 10% derate, and ends
+at the write data, whose setup is 50 ps and 55 ps derated. Of the 965 ps,
+670 ps remain for the row compare, the empty test, the bypass multiplexer and
+their wires, less the skew between the SRAM's clock pin and the bypass
+register's. At 1.111 ns the loop was not among the worst paths: timed at
+1.0 ns on the 0.9 GHz layout, the worst path from ``u_bst0`` read data meets
+by 41 ps and the worst into its write data by 76 ps, with mostly RVT cells.
+
+Both trees keep the 0.9 GHz grade's structure. The slice's tree is built for a
+skew of 30 ps, which the slice's 0.9 GHz tree met (9.6 ps at SS, insertion
+136 ps), and the top balances its registers to the insertion delay that the
+slice's views give. Hold is repaired at SS and FF with a margin of 10 ps at
+both levels, since the top reads hold inside a slice a few ps worse than the
+slice alone, and faster cells shorten the hold paths as much as the setup
+paths.
+
+Worst paths of the 0.9 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Both final layouts of the 0.9 GHz grade were timed at 1.0 ns with the grade's
+constraints, on the parasitics of their sign-off runs (SS, propagated clocks).
+
+======= ================================================== ========= =========================
+Level   Path group                                         At 1.0 ns Cells on the path
+======= ================================================== ========= =========================
+slice   selector issue register to the rows' conflict      -44 ps    mostly RVT, 23 stages
+        counters
+slice   window pick candidate registers                    -36 ps    mostly RVT
+slice   selector issue entry, run and credit registers     -36 ps    mostly RVT
+slice   ``u_qlnk`` read address from the issue register    -34 ps    mostly RVT
+slice   ``wgt_value`` into the score registers (480 ps in) -16 ps    mostly RVT
+slice   ``u_bst1`` write data                              -9 ps     mostly RVT
+top     lanes into the park window's stage and head        -62 ps    mostly RVT
+        flags and row clock gate enables
+top     request data into the ingress parity flags         -61 ps    mostly RVT
+        (560 ps in)
+top     reweight conflict counters, bucket levels,         -51 to    mostly RVT
+        lane data registers                                -49 ps
+======= ================================================== ========= =========================
+
+The slice misses on 85 endpoints (total -1.2 ns), the top on more than 400
+(total -31.5 ns). No group is bound by a macro or by wire: 90% of
+the slice's cells and 64% of the top's are RVT (SLVT 1.8% and 16.8%). In the
+kit's SS libraries an LVT gate is about a fifth faster than its RVT twin and an
+SLVT gate about a third (``NAND2xp5`` and ``AND2x2`` at a mid slew and load),
+and LVT is not limited. A path of 600 ps of RVT logic gains about 120 ps in
+LVT, which covers every group above.
+
+How the grade is reached
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Synthesis at 1.0 ns with the grade's constraints, so that the logic is
+  mapped for the shorter period (the slice: 19,394 cells against 19,198 at
+  1.111 ns; the top: 47,999 against 47,750).
+* The floorplan, pins, SRAM places, power grid and scan stitching of the
+  0.9 GHz grade, unchanged.
+* Timing repair after placement, after the tree and at global route, as in
+  the 0.9 GHz grade, which sizes, swaps threshold voltage and buffers with the
+  grade's constraints. SLVT cells with more than a set slack go back to LVT
+  after each repair at the top (40 ps in the 0.9 GHz grade), and the slice
+  gets the same floor if its share rises above 15%.
+* The last misses after detailed routing are repaired on extracted wires, and
+  a route that leaves setup more than 20 ps short at global route stops before
+  detailed routing, as in the 0.9 GHz grade.
+
+SLVT budget: at most 15% of the slice's cells and at most 22% of the top's,
+against the limit of 25%, so that a later repair can still use some.
+
+The grade's settings are kept in files of their own, which the layout reads
+after the level's settings, and the grade builds in a folder of its own. The
+0.9 GHz grade's configurations are built by the same scripts and keep their
+final DEF checksums.
+
+Checks that follow from the period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Reset lengths: the core reset must last longer than
+  ``40 ns - 2 T_clk``, which is 38 ns at 1.0 ns, so the 40 ns minimum holds.
+  The APB reset's bound, ``4 T_clk < (L + 2) T_apb``, holds more easily.
+* The APB handshake crosses at a ratio of 10 instead of 9. Each flag still
+  lands on a two-flop synchronizer, and the held address, data and read data
+  are bounded by 1,000 ps.
+* Power rises with the clock: at the workload's activity the slice's cells
+  drew 5.4 mW and the top's whole die 72.4 mW at 1.111 ns, besides the SRAMs'
+  fixed 2 mW each. About 11% more gives an IR drop of about 0.27% in the slice
+  (0.4% allowed) and 0.75% at the top (1.6% allowed).
+* Utilization: the threshold choice keeps the cells' footprints, so the slice
+  stays near its 0.9 GHz final 55% unless repair adds buffers.
+* The testbench runs at ``period_ns = 1.0`` in RTL and on both netlists.
