@@ -1,3 +1,10 @@
+# speed grade: empty for the 0.9 GHz grade, 1ghz for the 1.0 GHz grade, which has its own
+# constraints and settings and builds in a folder of its own
+GRADE ?=
+export GRADE
+grade_suffix := $(if $(GRADE),_$(GRADE))
+BUILD := build$(if $(GRADE),/$(GRADE))
+
 include tools/tools.mk
 include flow/asap7.mk
 -include flow/mbr_top/top.mk
@@ -9,7 +16,6 @@ include model/murphi/model.mk
 
 LEVELS := mbr_slice mbr_top
 LEVEL ?= mbr_slice
-BUILD := build
 
 # a level's blocks are black boxes in its synthesis and views in its layout
 BLOCKS_mbr_slice :=
@@ -49,20 +55,30 @@ gds: $(BUILD)/$(LEVEL)/final/final.gds
 
 $(foreach level,$(LEVELS),$(foreach stage,synth $(STAGES) gds views,$(eval $(stage)-$(level): ; $$(MAKE) LEVEL=$(level) $(stage))))
 
-# the layout's constraints: a level's own flow file where it has one, else its functional mode
-flow_sdc = $(firstword $(wildcard constraints/$(1)_flow.sdc) constraints/$(1)_func.sdc)
+# a level's functional constraints in the grade, and the layout's: the level's own flow file
+# where it has one, else its functional mode
+func_sdc = constraints/$(1)$(grade_suffix)_func.sdc
+flow_sdc = $(firstword $(wildcard constraints/$(1)$(grade_suffix)_flow.sdc) $(call func_sdc,$(1)))
+
+# the grade's own settings of a level, which the layout reads after the level's
+grade_settings = $(if $(GRADE),flow/$(GRADE)/$(1).tcl)
+
+# the rtl of a level; the 1.0 GHz grade's top has release 1.3's function, the rtl with
+# both releases' patches
+rtl_dir = $(if $(and $(GRADE),$(filter mbr_top,$(1))),$(ECO13_SOURCES)/rtl,rtl)
+rtl_ready = $(if $(and $(GRADE),$(filter mbr_top,$(1))),$(ECO13_SOURCES)/applied)
 
 # synthesis, redone when the rtl files of the level, its constraints or the script change
 define synth_rules
-$(BUILD)/$(1)/synth/inputs.md5: FORCE
+$(BUILD)/$(1)/synth/inputs.md5: $(call rtl_ready,$(1)) FORCE
 	@mkdir -p $$(@D)
-	@tclsh flow/rtl_files.tcl rtl $(1) "$(BLOCKS_$(1))" > $$(@D)/files.txt
-	@$(STAMP) $$@ $$(@D)/files.txt $$$$(cat $$(@D)/files.txt) constraints/$(1)_func.sdc \
+	@tclsh flow/rtl_files.tcl $(call rtl_dir,$(1)) $(1) "$(BLOCKS_$(1))" > $$(@D)/files.txt
+	@$(STAMP) $$@ $$(@D)/files.txt $$$$(cat $$(@D)/files.txt) $(call func_sdc,$(1)) \
 	  $(SYNTH_TOOL_FILES) flow/asap7.mk "$(BLOCKS_$(1))" "$(THREADS)"
 
 $(BUILD)/$(1)/synth/synth.v: $(BUILD)/$(1)/synth/inputs.md5
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_FILES=$$(@D)/files.txt SYNTH_BLACKBOXES="$(BLOCKS_$(1))" \
-	  SYNTH_SDC=constraints/$(1)_func.sdc \
+	  SYNTH_SDC=$(call func_sdc,$(1)) \
 	  $(SYNTH_RUN) > $$(@D)/synth.log 2>&1 || (tail -20 $$(@D)/synth.log; exit 1)
 	@grep -E "^(cells|registers|area)" $$(@D)/results.rpt
 endef
@@ -75,7 +91,7 @@ REPORT_SCRIPTS := flow/mbr_top/slice_paths.tcl flow/mbr_top/bumps.tcl
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.md5: $(3) $(call block_lefs,$(1)) $(call block_libs,$(1)) FORCE
 	@$(STAMP) $$@ $(3) flow/$(2).tcl $(4) $(FLOW_FILES) $$(filter-out $(REPORT_SCRIPTS),$$(wildcard flow/$(1)/*.tcl)) \
-	  constraints/$(1)_func.sdc $(call flow_sdc,$(1)) $(call block_lefs,$(1)) $(call block_libs,$(1)) "$(THREADS)"
+	  $(call func_sdc,$(1)) $(call flow_sdc,$(1)) $(call grade_settings,$(1)) $(call block_lefs,$(1)) $(call block_libs,$(1)) "$(THREADS)"
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
 	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$$(@D) STAGE_SDC=$(call flow_sdc,$(1)) \
@@ -131,14 +147,14 @@ $(foreach level,$(LEVELS),$(eval $(call gds_rules,$(level))))
 BLOCK_VIEW_CORNERS := SS TT FF
 
 define block_view_rules
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_SS.lib &: $(BUILD)/$(1)/final/final.odb flow/views.tcl constraints/$(1)_func.sdc
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_SS.lib &: $(BUILD)/$(1)/final/final.odb flow/views.tcl $(call func_sdc,$(1))
 	@mkdir -p $$(@D)
-	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_OUT=$$(@D) VIEW_CORNER=SS \
+	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=$(call func_sdc,$(1)) VIEW_OUT=$$(@D) VIEW_CORNER=SS \
 	  VIEW_LEF=$$(@D)/$(1).lef BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" $(PNR_RUN) flow/views.tcl > $$(@D)/views_SS.log 2>&1 || (tail -20 $$(@D)/views_SS.log; exit 1)
 
-$(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib: $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb flow/views.tcl constraints/$(1)_func.sdc
+$(BUILD)/$(1)/views/$(1)_TT.lib $(BUILD)/$(1)/views/$(1)_FF.lib: $(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/final/final.odb flow/views.tcl $(call func_sdc,$(1))
 	@mkdir -p $$(@D)
-	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_OUT=$$(@D) VIEW_CORNER=$$* \
+	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=$(call func_sdc,$(1)) VIEW_OUT=$$(@D) VIEW_CORNER=$$* \
 	  VIEW_LEF= BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" $(PNR_RUN) flow/views.tcl > $$(@D)/views_$$*.log 2>&1 || (tail -20 $$(@D)/views_$$*.log; exit 1)
 endef
 
@@ -151,7 +167,7 @@ FORCE:
 # flow checks, equivalence of the placed netlist, pictures
 define check_rules
 $(BUILD)/$(1)/place/checks.rpt: $(BUILD)/$(1)/place/place.odb flow/checks.tcl
-	LEVEL=$(1) STAGE_IN=$$< STAGE_OUT=$$(@D) STAGE_SDC=constraints/$(1)_func.sdc \
+	LEVEL=$(1) STAGE_IN=$$< STAGE_OUT=$$(@D) STAGE_SDC=$(call func_sdc,$(1)) \
 	  $(PNR_RUN) flow/checks.tcl > $$(@D)/checks.log 2>&1 || (grep -E "CHECK FAILED|Error" $$(@D)/checks.log; exit 1)
 
 $(BUILD)/$(1)/eqcheck/report.json: $(BUILD)/$(1)/place/place.odb $(EQCHECK_JOB)

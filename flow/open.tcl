@@ -4,6 +4,9 @@ set out $::env(STAGE_OUT)
 file mkdir $out
 source $flow_dir/asap7.tcl
 source $flow_dir/$level/settings.tcl
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source $flow_dir/$::env(GRADE)/$level.tcl
+}
 
 set_thread_count $::env(THREADS)
 

@@ -1,4 +1,4 @@
-include = ["signoff/mbr_top.limits.toml", "signoff/mbr_top_common.toml"]
+include = ["signoff/mbr_top.limits.toml", "signoff/mbr_top_modes.toml", "signoff/mbr_top_common.toml"]
 design = "designs/mbr_top.json"
 
 [files]

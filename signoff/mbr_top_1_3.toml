@@ -1,4 +1,4 @@
-include = ["signoff/mbr_top.limits.toml", "signoff/mbr_top_common.toml"]
+include = ["signoff/mbr_top.limits.toml", "signoff/mbr_top_modes.toml", "signoff/mbr_top_common.toml"]
 design = "designs/mbr_top_1_3.json"
 
 # the synthesis of the rtl with both releases' patches, and release 1.2's routed top after

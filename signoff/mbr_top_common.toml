@@ -1,13 +1,5 @@
-# what the top's sign-off configurations share: modes, ports, views, scan, crossings and
-# the bumps' feed points
-[[mode]]
-name = "func"
-sdc = ["constraints/mbr_top_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/mbr_top_shift.sdc"]
-
+# what the top's sign-off configurations of both grades share: ports, SRAM views, scan,
+# crossings and the bumps' feed points
 # ports that the specification's port list leaves out, as the constraints time them: the
 # scan chains at the functional budget, the drivers and loads of clocks, resets and scan
 # controls, and in the shift mode the tester's 4 ns on every port
@@ -32,13 +24,6 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
-
-# the hardened slice, four copies, timed by its views of the routed layout
-[[macro]]
-name = "mbr_slice"
-lef = "build/mbr_slice/views/mbr_slice.lef"
-gds = "build/mbr_slice/final/final.gds"
-lib = { slow = "build/mbr_slice/views/mbr_slice_SS.lib", typical = "build/mbr_slice/views/mbr_slice_TT.lib", fast = "build/mbr_slice/views/mbr_slice_FF.lib" }
 
 [[macro]]
 name = "fakeram_256x64"

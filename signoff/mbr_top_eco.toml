@@ -1,4 +1,4 @@
-include = ["signoff/mbr_top.limits.toml", "signoff/mbr_top_common.toml"]
+include = ["signoff/mbr_top.limits.toml", "signoff/mbr_top_modes.toml", "signoff/mbr_top_common.toml"]
 design = "designs/mbr_top_eco.json"
 
 # the patched rtl's synthesis, and the routed top of release 1.1 after the ECO

@@ -1,0 +1,113 @@
+{
+ "top": "mbr_top",
+ "files": [
+  "build/1ghz/eco13/src/rtl/mbr_top.v",
+  "build/1ghz/eco13/src/rtl/mbr_admission.v",
+  "build/1ghz/eco13/src/rtl/mbr_apb_bridge.v",
+  "build/1ghz/eco13/src/rtl/mbr_buckets.v",
+  "build/1ghz/eco13/src/rtl/mbr_clock_gate.v",
+  "build/1ghz/eco13/src/rtl/mbr_config_register.v",
+  "build/1ghz/eco13/src/rtl/mbr_crossbar.v",
+  "build/1ghz/eco13/src/rtl/mbr_crossbar_queue.v",
+  "build/1ghz/eco13/src/rtl/mbr_egress.v",
+  "build/1ghz/eco13/src/rtl/mbr_egress_fifo.v",
+  "build/1ghz/eco13/src/rtl/mbr_egress_port.v",
+  "build/1ghz/eco13/src/rtl/mbr_ingress.v",
+  "build/1ghz/eco13/src/rtl/mbr_ingress_age.v",
+  "build/1ghz/eco13/src/rtl/mbr_lanes.v",
+  "build/1ghz/eco13/src/rtl/mbr_occupancy.v",
+  "build/1ghz/eco13/src/rtl/mbr_park.v",
+  "build/1ghz/eco13/src/rtl/mbr_registers.v",
+  "build/1ghz/eco13/src/rtl/mbr_release.v",
+  "build/1ghz/eco13/src/rtl/mbr_reset_control.v",
+  "build/1ghz/eco13/src/rtl/mbr_reset_sync.v",
+  "build/1ghz/eco13/src/rtl/mbr_reweight.v",
+  "build/1ghz/eco13/src/rtl/mbr_rf_128x64.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_enqueue.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_first.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_input.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_pick.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_rows.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_rr.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_selector.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_slot.v",
+  "build/1ghz/eco13/src/rtl/mbr_slice_window.v",
+  "build/1ghz/eco13/src/rtl/mbr_sp_256x64.v",
+  "build/1ghz/eco13/src/rtl/mbr_sync2.v"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  },
+  {
+   "port": "apb_clk",
+   "period_ns": 10.0,
+   "target_ns": 10.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "apb_rst_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "mbr_tb",
+  "files": [
+   "build/1ghz/eco13/src/model/mbr_model.sv",
+   "build/1ghz/eco13/src/tb/mbr_tb.sv"
+  ],
+  "inc": [
+   "build/1ghz/eco13/src/tb"
+  ],
+  "data": [],
+  "seconds": 40,
+  "plusargs": [
+   "+test=workload +seed=1",
+   "+test=latency,batches +seed=1",
+   "+test=order +seed=1",
+   "+test=bucket,buckets +seed=1",
+   "+test=throttle,fill +seed=1",
+   "+test=park,older,outside +seed=1",
+   "+test=starve,corereset,backtoback +seed=1",
+   "+test=reweight,rowrun +seed=1",
+   "+test=credits,apb +seed=1",
+   "+test=reset,beside,flush +seed=1",
+   "+test=parked,lowest +seed=1",
+   "+test=parkflow,apberr +seed=1"
+  ],
+  "timescale": "1ns/1ps"
+ },
+ "spec": "doc/plan.rst",
+ "model": "build/1ghz/eco13/src/model/mbr_model.sv",
+ "macros": [
+  "fakeram_256x64",
+  "fakeregfile_128x64",
+  "mbr_slice"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "flow/1ghz/mbr_top.tcl",
+  "sdc": [
+   "constraints/mbr_top_1ghz_func.sdc"
+  ]
+ },
+ "goal": {
+  "figure": "bench_issue_per_kcycle",
+  "claimed": null
+ },
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
