@@ -40,12 +40,15 @@ FLOW_FILES := flow/asap7.mk flow/asap7.tcl flow/open.tcl $(PNR_TOOL_FILES)
 # both levels from the rtl to GDS, the slice first, since the top's layout reads its views
 .DEFAULT_GOAL := all
 .PHONY: all-levels
-all: all-levels
+# the 1.0 GHz grade after the 0.9 GHz grade, whose releases 1.2 and 1.3 are ECOs on its top
+all:
+	$(MAKE) all-levels
+	$(if $(GRADE),,$(MAKE) GRADE=1ghz all-levels)
 all-levels:
 	$(MAKE) LEVEL=mbr_slice gds views
 	$(MAKE) LEVEL=mbr_top gds
-	$(MAKE) eco
-	$(MAKE) eco13
+	$(if $(GRADE),,$(MAKE) eco)
+	$(if $(GRADE),,$(MAKE) eco13)
 
 STAGES := floorplan place cts grt route final
 
@@ -59,9 +62,16 @@ $(foreach level,$(LEVELS),$(foreach stage,synth $(STAGES) gds views,$(eval $(sta
 # where it has one, else its functional mode
 func_sdc = constraints/$(1)$(grade_suffix)_func.sdc
 flow_sdc = $(firstword $(wildcard constraints/$(1)$(grade_suffix)_flow.sdc) $(call func_sdc,$(1)))
+mode_sdc = $(if $(filter func,$(2)),$(call func_sdc,$(1)),constraints/$(1)_$(2).sdc)
 
 # the grade's own settings of a level, which the layout reads after the level's
 grade_settings = $(if $(GRADE),flow/$(GRADE)/$(1).tcl)
+
+# the pins of a grade's level come from the final DEF of the 0.9 GHz grade's level, release
+# 1.3's top for the top, since the chip's floorplan holds either grade in the same place
+PIN_DEF_mbr_slice := build/mbr_slice/final/final.def
+PIN_DEF_mbr_top := build/eco13/final/final.def
+pin_def = $(if $(GRADE),$(PIN_DEF_$(1)))
 
 # the rtl of a level; the 1.0 GHz grade's top has release 1.3's function, the rtl with
 # both releases' patches
@@ -89,12 +99,12 @@ REPORT_SCRIPTS := flow/mbr_top/slice_paths.tcl flow/mbr_top/bumps.tcl
 # a layout stage reads the previous stage's database and is redone when that
 # database, its scripts, the level's settings or the constraints change
 define stage_rules
-$(BUILD)/$(1)/$(2)/inputs.md5: $(3) $(call block_lefs,$(1)) $(call block_libs,$(1)) FORCE
+$(BUILD)/$(1)/$(2)/inputs.md5: $(3) $(call block_lefs,$(1)) $(call block_libs,$(1)) $(if $(filter floorplan,$(2)),$(call pin_def,$(1))) FORCE
 	@$(STAMP) $$@ $(3) flow/$(2).tcl $(4) $(FLOW_FILES) $$(filter-out $(REPORT_SCRIPTS),$$(wildcard flow/$(1)/*.tcl)) \
 	  $(call func_sdc,$(1)) $(call flow_sdc,$(1)) $(call grade_settings,$(1)) $(call block_lefs,$(1)) $(call block_libs,$(1)) "$(THREADS)"
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
-	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$$(@D) STAGE_SDC=$(call flow_sdc,$(1)) \
+	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$$(@D) STAGE_SDC=$(call flow_sdc,$(1)) PIN_DEF=$(call pin_def,$(1)) \
 	  BLOCK_LEFS="$(call block_lefs,$(1))" BLOCK_LIBS="$(call block_libs,$(1))" \
 	  $(PNR_RUN) flow/$(2).tcl > $$(@D)/$(2).log 2>&1 || (tail -30 $$(@D)/$(2).log; exit 1)
 	@if [ -f $$(@D)/timing.rpt ]; then cat $$(@D)/timing.rpt; fi
@@ -115,7 +125,7 @@ area-report: $(BUILD)/mbr_top/synth/inputs.md5
 	  SYNTH_SDC=constraints/mbr_top_func.sdc SYNTH_UNITS=1 $(SYNTH_RUN) > $(AREA_OUT)/synth.log 2>&1 || (tail -20 $(AREA_OUT)/synth.log; exit 1)
 	python3 scripts/area_table.py $(AREA_OUT)/synth.v $(AREA_GROUPS) > $(AREA_OUT)/area.rst
 	@sed -n '1,40p' $(AREA_OUT)/area.rst
-$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth/synth.v,flow/grid.tcl flow/scan_swap.tcl)))
+$(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),floorplan,$(BUILD)/$(level)/synth/synth.v,flow/grid.tcl flow/scan_swap.tcl flow/copy_pins.tcl $(call pin_def,$(level)))))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),place,$(BUILD)/$(level)/floorplan/floorplan.odb,flow/scan_stitch.tcl)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),cts,$(BUILD)/$(level)/place/place.odb)))
 $(foreach level,$(LEVELS),$(eval $(call stage_rules,$(level),grt,$(BUILD)/$(level)/cts/cts.odb)))
@@ -242,33 +252,43 @@ SIGNOFF_TIMING := slack,electrical,clocks,sdc,constrained,exceptions
 
 .PHONY: signoff signoff-timing signoff-levels
 signoff-timing: $(BUILD)/$(LEVEL)/final/final.gds sram-views
-	$(SIGNOFF) run signoff/$(LEVEL).toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TIMING) --out $(BUILD)/signoff/$(LEVEL)_timing
+	$(SIGNOFF) run signoff/$(LEVEL)$(grade_suffix).toml -j $(SIGNOFF_JOBS) --only $(SIGNOFF_TIMING) --out $(SIGNOFF_OUT)/$(LEVEL)$(grade_suffix)_timing
 
 signoff-levels: all-levels sram-views
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level$(grade_suffix).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/$$level$(grade_suffix) || status=1; \
 	done; exit $$status
 
-# every configuration, releases 1.1 and 1.2 included, and the own checks of the current top
+# every configuration of both grades, releases 1.1 and 1.2 included, and the own checks of
+# release 1.3's top and of the 1.0 GHz grade's
+GRADE_SIGNOFF_FLAGS ?= --release
+
 signoff:
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
 	$(MAKE) signoff-eco || status=1; \
 	$(MAKE) signoff-1-3 || status=1; \
 	$(MAKE) -k own-checks-1-3 || status=1; \
+	$(MAKE) GRADE=1ghz SIGNOFF_FLAGS="$(GRADE_SIGNOFF_FLAGS)" signoff-levels || status=1; \
+	$(MAKE) GRADE=1ghz -k own-checks || status=1; \
 	exit $$status
 
-# continuous integration: the sign-off command's early groups, the slice's flow, and each level's constraints
+# continuous integration: the sign-off command's early groups, the 1.0 GHz slice's flow through
+# placement, and each level's constraints at that grade
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_GRADE_CHECKS ?= lock,design
 CI_JOBS ?= $(shell nproc)
 
-.PHONY: ci ci-signoff ci-slice ci-top ci-eco ci-layout ci-early
+.PHONY: ci ci-signoff ci-slice ci-top ci-grade ci-eco ci-layout ci-early
 
 # the slice's and the current top's checks and the slice's layout run side by side, since each keeps
-# only a few cores busy for most of its time
+# only a few cores busy for most of its time. The bench runs at 1.111 ns; the 1.0 GHz grade's
+# configurations have the same rtl and bench, whose runs at 1.0 ns make signoff makes.
 ci: sram-views
 	$(MAKE) -j 3 ci-slice ci-top ci-layout
+	$(MAKE) ci-grade
 
 ci-signoff: sram-views
 	$(MAKE) -j 2 ci-slice ci-top
@@ -280,19 +300,28 @@ ci-slice:
 ci-top: eco13-sources
 	$(SIGNOFF) run signoff/mbr_top_1_3.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top_1_3
 
+# the 1.0 GHz grade's configurations, whose top reads its own copy of the patched sources
+ci-grade:
+	$(MAKE) GRADE=1ghz eco13-sources
+	$(SIGNOFF) run signoff/mbr_slice_1ghz.toml -j $(CI_JOBS) --only $(CI_GRADE_CHECKS) --out $(BUILD)/ci/mbr_slice_1ghz
+	$(SIGNOFF) run signoff/mbr_top_1ghz.toml -j $(CI_JOBS) --only $(CI_GRADE_CHECKS) --out $(BUILD)/ci/mbr_top_1ghz
+
 # the ECO of release 1.2 on its patched copy of the rtl, bench and model
 ci-eco: eco-sources
 	$(SIGNOFF) run signoff/mbr_top_eco.toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/ci/mbr_top_eco
 
-ci-layout: ci-flow
-	$(MAKE) -j 1 check-floorplan-case own-checks-cases ci-early
+ci-layout:
+	$(MAKE) GRADE=1ghz ci-flow
+	$(MAKE) GRADE=1ghz -j 1 check-floorplan-case own-checks-cases ci-early
 
 # the top's early run reads the slice's abstract, so the slice goes on to its views
 ci-early: ci-flow
 	$(MAKE) LEVEL=mbr_slice views
 	$(MAKE) LEVEL=mbr_top synth
-	$(SIGNOFF) run signoff/mbr_slice.toml --early $(BUILD)/mbr_slice/place/place.def --out $(BUILD)/ci/early_mbr_slice
-	$(SIGNOFF) run signoff/mbr_top.toml --early $(BUILD)/mbr_top/synth/synth.v --out $(BUILD)/ci/early_mbr_top
+	$(SIGNOFF) run signoff/mbr_slice$(grade_suffix).toml --early $(BUILD)/mbr_slice/place/place.def \
+	  --out $(BUILD)/ci/early_mbr_slice$(grade_suffix)
+	$(SIGNOFF) run signoff/mbr_top$(grade_suffix).toml --early $(BUILD)/mbr_top/synth/synth.v \
+	  --out $(BUILD)/ci/early_mbr_top$(grade_suffix)
 
 # hand-off to chip integration: each level's layout, abstract, netlists, Liberty and SPEF of
 # each corner, plain constraints of each mode, port budgets and databases, with a manifest
@@ -301,14 +330,15 @@ HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# each level's final layout and the sign-off run that read it; release 1.3's top is the second
-# ECO, on release 1.2's routed top, and HANDOFF_TOP_LAYOUT=build/eco/final with
-# HANDOFF_TOP_SIGNOFF=build/signoff/mbr_top_eco hands off release 1.2's top instead
-HANDOFF_TOP_LAYOUT ?= $(BUILD)/eco13/final
-HANDOFF_TOP_SIGNOFF ?= $(BUILD)/signoff/mbr_top_1_3
+# each level's final layout and the sign-off run that read it. GRADE chooses the grade, the
+# 0.9 GHz one by default, whose top is release 1.3's second ECO on release 1.2's routed top;
+# there HANDOFF_TOP_LAYOUT=build/eco/final with HANDOFF_TOP_SIGNOFF=build/signoff/mbr_top_eco
+# hands off release 1.2's top instead
+HANDOFF_TOP_LAYOUT ?= $(if $(GRADE),$(BUILD)/mbr_top/final,$(BUILD)/eco13/final)
+HANDOFF_TOP_SIGNOFF ?= $(if $(GRADE),$(SIGNOFF_OUT)/mbr_top$(grade_suffix),$(SIGNOFF_OUT)/mbr_top_1_3)
 HANDOFF_LAYOUT_mbr_slice := $(BUILD)/mbr_slice/final
 HANDOFF_LAYOUT_mbr_top = $(HANDOFF_TOP_LAYOUT)
-HANDOFF_SIGNOFF_mbr_slice := $(BUILD)/signoff/mbr_slice
+HANDOFF_SIGNOFF_mbr_slice := $(SIGNOFF_OUT)/mbr_slice$(grade_suffix)
 HANDOFF_SIGNOFF_mbr_top = $(HANDOFF_TOP_SIGNOFF)
 
 # the routed databases are read where the layout left them, by a path that no rule of the
@@ -348,9 +378,9 @@ endef
 # and the netlist with supplies
 define handoff_view_rules
 $(HANDOFF)/$(1)/$(1)_$(2).lib $(3) &: $(call handoff_layout,$(1))/final.odb $(HANDOFF)/$(1)/$(1)_$(2).spef \
-  flow/handoff_views.tcl constraints/$(1)_func.sdc $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(2))
+  flow/handoff_views.tcl $(call func_sdc,$(1)) $(call handoff_block_lefs,$(1)) $(call handoff_block_libs,$(1),$(2))
 	@mkdir -p $(HANDOFF_WORK)/$(1)
-	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=constraints/$(1)_func.sdc VIEW_CORNER=$(2) VIEW_OUT=$(HANDOFF)/$(1) \
+	LEVEL=$(1) STAGE_IN=$$< STAGE_SDC=$(call func_sdc,$(1)) VIEW_CORNER=$(2) VIEW_OUT=$(HANDOFF)/$(1) \
 	  VIEW_WORK=$(HANDOFF_WORK)/$(1) VIEW_LEF=$(filter %.lef,$(3)) VIEW_SPEF=$(HANDOFF)/$(1)/$(1)_$(2).spef \
 	  THREADS=$(HANDOFF_THREADS) BLOCK_LEFS="$(call handoff_block_lefs,$(1))" BLOCK_LIBS="$(call handoff_block_libs,$(1),$(2))" \
 	  $(PNR_RUN) flow/handoff_views.tcl > $(HANDOFF_WORK)/$(1)/views_$(2).log 2>&1 || (tail -20 $(HANDOFF_WORK)/$(1)/views_$(2).log; exit 1)
@@ -360,7 +390,7 @@ endef
 # each mode's constraints read on the routed database at every corner, written out plain
 # and checked
 define handoff_sdc_rules
-$(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(2).arrivals &: constraints/$(1)_$(2).sdc \
+$(HANDOFF)/$(1)/$(1)_$(2).sdc $(HANDOFF_WORK)/$(1)/$(1)_$(2).arrivals &: $(call mode_sdc,$(1),$(2)) \
   $(call handoff_layout,$(1))/final.odb $(call handoff_block_lefs,$(1)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(1)/$(1)_$(corner).spef $(call handoff_block_libs,$(1),$(corner))) \
   scripts/handoff_sdc.tcl scripts/handoff_sdc_check.py

@@ -14,6 +14,9 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # macros and pins of this level
 source $flow_dir/$level/floorplan.tcl
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+    source $flow_dir/copy_pins.tcl
+}
 
 source $flow_dir/scan_swap.tcl
 

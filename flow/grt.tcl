@@ -13,6 +13,11 @@ report_stage grt_first
 file rename -force $out/timing.rpt $out/timing_first.rpt
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# a grade may also send SLVT cells with slack back to LVT here, as placement does
+if {[info exists slvt_late_recovery] && $slvt_late_recovery} {
+    recover_slvt
+    repair_timing -setup -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

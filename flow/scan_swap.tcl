@@ -9,6 +9,10 @@ set swapped 0
 foreach inst [$block getInsts] {
     if {![regexp {^(\w+?)_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> base suffix]} continue
     if {![dict exists $twins $base]} continue
+    # a grade may move the flops of one threshold voltage to another
+    if {[info exists flop_vt_map] && [regexp {^ASAP7_75t_(\w+)$} $suffix -> vt] && [dict exists $flop_vt_map $vt]} {
+        set suffix ASAP7_75t_[dict get $flop_vt_map $vt]
+    }
     set master [$db findMaster "[dict get $twins $base]_$suffix"]
 
     # the scan twin has two more pins, so the instance is made anew under its own name

@@ -14,9 +14,12 @@ own-checks: xcheck slvt-share scan-shift flat-timing flat-timing-slew-case slice
 # no control output X or Z after reset, rtl and netlists
 XCHECK := python3 scripts/xcheck.py
 
-xcheck:
+# the 1.0 GHz grade's top has the rtl with both releases' patches
+GRADE_RTL_REPLACE = $(if $(GRADE),$(foreach file,$(ECO13_RTL_FILES),--replace $(file)=$(ECO13_SOURCES)/$(file)))
+
+xcheck: $(if $(GRADE),eco13-sources)
 	$(XCHECK) --level mbr_slice --out $(CHECKS)/xcheck/mbr_slice_rtl
-	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_rtl
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_rtl $(GRADE_RTL_REPLACE)
 	$(XCHECK) --level mbr_slice --out $(CHECKS)/xcheck/mbr_slice_synth --netlist $(BUILD)/mbr_slice/synth/synth.v
 	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_synth \
 	  --netlist $(BUILD)/mbr_top/synth/synth.v --netlist $(BUILD)/mbr_slice/synth/synth.v
@@ -48,20 +51,23 @@ scan-shift:
 # the specification's clock-pin slew limit, held at the slow and the fast corner as well as
 # at the typical one, where the sign-off command judges it
 FLAT_TIMING := python3 scripts/flat_timing.py --clock-slew-ps 60
-SIGNOFF_OUT := $(BUILD)/signoff
-FLAT_MODES = --sdc func=constraints/$(1)_func.sdc --sdc shift=constraints/$(1)_shift.sdc
+# every sign-off run lies under build/signoff, named after its configuration
+SIGNOFF_OUT := build/signoff
+FLAT_MODES = --sdc func=$(call func_sdc,$(1)) --sdc shift=constraints/$(1)_shift.sdc
+TOP_RUN = $(SIGNOFF_OUT)/mbr_top$(grade_suffix)
+SLICE_RUN = $(SIGNOFF_OUT)/mbr_slice$(grade_suffix)
 
 flat-timing:
 	$(FLAT_TIMING) --top mbr_top --out $(CHECKS)/flat_timing/mbr_top $(call FLAT_MODES,mbr_top) \
-	  --netlist $(SIGNOFF_OUT)/mbr_top/layout/final.v \
-	  --spef SS=$(SIGNOFF_OUT)/mbr_top/parasitics/SS.spef --spef FF=$(SIGNOFF_OUT)/mbr_top/parasitics/FF.spef \
-	  --block-netlist mbr_slice=$(SIGNOFF_OUT)/mbr_slice/layout/final.v \
-	  --block-spef SS=$(SIGNOFF_OUT)/mbr_slice/parasitics/SS.spef --block-spef FF=$(SIGNOFF_OUT)/mbr_slice/parasitics/FF.spef
+	  --netlist $(TOP_RUN)/layout/final.v \
+	  --spef SS=$(TOP_RUN)/parasitics/SS.spef --spef FF=$(TOP_RUN)/parasitics/FF.spef \
+	  --block-netlist mbr_slice=$(SLICE_RUN)/layout/final.v \
+	  --block-spef SS=$(SLICE_RUN)/parasitics/SS.spef --block-spef FF=$(SLICE_RUN)/parasitics/FF.spef
 
 # the top's side of every path to and from a slice pin, against the slice's port budgets, on the
 # routed top with an ideal clock; SLICE_BUDGET_TOP names another database, SLICE_BUDGET_SPEF= estimates
 # its wires from the placement
-SLICE_SHARE_PS ?= 540
+SLICE_SHARE_PS ?= $(if $(GRADE),480,540)
 SLICE_SCAN_SHIFT_SHARE_PS ?= 4000
 SLICE_BUDGET_GROUPS := enq enq_credit iss iss_credit control scan
 SLICE_BUDGET_TOP ?= $(BUILD)/mbr_top/final/final
@@ -70,7 +76,7 @@ SLICE_BUDGET_OUT ?= $(CHECKS)/slice_budgets
 
 # arguments: mode, shares, output folder
 slice_budget_run = ( mkdir -p $(3); \
-  if LEVEL=mbr_top STAGE_IN=$(SLICE_BUDGET_TOP).odb STAGE_OUT=$(3) STAGE_SDC=constraints/mbr_top_$(1).sdc \
+  if LEVEL=mbr_top STAGE_IN=$(SLICE_BUDGET_TOP).odb STAGE_OUT=$(3) STAGE_SDC=$(if $(filter func,$(1)),$(call func_sdc,mbr_top),constraints/mbr_top_$(1).sdc) \
      BLOCK_LEFS=$(SLICE_VIEWS)/mbr_slice.lef BLOCK_LIBS=$(SLICE_VIEWS)/mbr_slice_SS.lib \
      BUDGET_MODE=$(1) BUDGET_SHARES="$(2)" BUDGET_SPEF="$(SLICE_BUDGET_SPEF)" \
      timeout 900 $(PNR_RUN) scripts/slice_budgets.tcl > $(3)/$(1).log 2>&1; \
