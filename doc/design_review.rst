@@ -42,6 +42,19 @@ results. None broke the change. The reviewer also checked the routed
 netlist's reset paths into the read data by script. Metastability, real
 delays and crosstalk were reasoned about only.
 
+A seventh round (SG-1 to SG-5) reviewed the plan of the 1.0 GHz grade after
+it was committed and while the first layouts ran. A reviewer who had no part
+in it read the statement of work, the plan's grade section and the sections
+that it rests on, the constraints and flow settings of both grades, and the
+timing of the 0.9 GHz layouts at 1.0 ns. The reviewer ran the timer with the
+grade's constraints at SS and FF on the 0.9 GHz layouts, with cells moved
+between threshold voltages to bound what that choice can give, and on the
+grade's first routed layouts, to compare ideal and propagated clocks at the
+slice pins and to time hold at FF flat inside the slices. The reset lengths,
+the APB crossing bounds, the IR drop, the credit loops, flat hold inside the
+slices and the slice's utilization showed no fault. Metastability at the new
+ratio of the clocks was reasoned about only.
+
 A serious fault loses, duplicates or reorders requests, starves a port or an
 instance, or misses a target of the statement of work. A medium fault costs
 throughput in a case outside the targets, or makes a flow step fail until the
@@ -480,3 +493,73 @@ floorplan is changed.
      - minor
      - The interface and the plan say so.
      - none; no test observes the traffic ports in those cycles
+   * - SG-1
+     - The plan expected mostly RVT paths, where LVT gains about 120 ps.
+       Timed at 1.0 ns on the 0.9 GHz layout, the top's worst path
+       (``lane_charge_cost_q[6]`` into the park window's ``head_full``,
+       -61.6 ps) has 33 SLVT cells, 5 LVT cells and no RVT cell in 38
+       stages. With every RVT cell moved to LVT the top still misses on
+       1,025 endpoints (-61.1 ps) and the slice on 5 (-29.2 ps), and with
+       every data cell in SLVT the top still misses on 315. The top missed
+       on 1,677 endpoints, where the plan said more than 400.
+     - serious
+     - The plan names what binds the top's groups besides the threshold:
+       the RVT flops, which repair leaves at the capturing end, and the
+       clock gates (SG-2). The top's settings of the grade place the RVT
+       flops in LVT, bar the DC gates and return SLVT with slack to LVT
+       after every repair before routing. The first top with them met in
+       the flow by 6.4 ps with 22.0% SLVT.
+     - runs/grade_1ghz_1.rst, the sign-off of ``mbr_top_1ghz``
+   * - SG-2
+     - 80 of the top's failing endpoints are enables of the park window's
+       row and head gates, which repair had sized to the DC variants,
+       whose enable setup is about 30 ps longer at SS than that of
+       ``ICGx1`` to ``ICGx5``. The gates' clock pins are reached before the
+       registers behind them (260.5 ps late-derated against a register
+       mean of 286 ps), and the plan's skew figure counts registers only.
+     - medium
+     - The top bars the DC gates; its final netlist has none. The slice
+       keeps them (its 16 gates are ``ICGx8DC``), since it met by 32.8 ps
+       after routing with its gates' enables off its worst paths. The plan
+       states the gates' lead.
+     - the sign-off of both configurations of the grade
+   * - SG-3
+     - The split of 480 ps for the top and 485 ps for the slice fills the
+       period and leaves nothing for the clocks between the levels. On the
+       grade's first routed top every slice pin group lost 40 to 71 ps from
+       ideal to propagated clocks (``rst_n`` of ``u_slice1`` from 157.7 to
+       112.8 ps of slack), since the core reset register is clocked about
+       50 ps after the slice's registers. Both budget checks can pass while
+       flat timing misses.
+     - medium
+     - The plan states that the shares are planning figures for each
+       level's layout, measured with ideal clocks, and that the flat
+       timing of both levels with both trees signs off the boundary.
+     - the own flat timing at 1.0 ns (``make GRADE=1ghz flat-timing``)
+   * - SG-4
+     - The plan said SLVT goes back to LVT after each repair at the top, as
+       in the 0.9 GHz grade, which does so after placement alone, and
+       neither grade after the repair on extracted wires. Nothing applies
+       the slice's 15%, and the own check holds both levels to 25%, so the
+       aims of 15% and 22% are never checked. The grade's top had 25.3%
+       after placement and ended routed at 22.0% with 6.4 ps of slack.
+     - medium
+     - The plan states the recovery as built: at the top after placement,
+       the tree and global route, and not after routing. It states that
+       15% and 22% are aims of the layout, read from each stage's cell
+       report, and that the checks hold the limit of 25%. The slice ended
+       at 3.5%.
+     - the own SLVT check, the cell report of each stage
+   * - SG-5
+     - No timing path runs from the ``u_bst0`` read data to its write
+       data, since the written state comes from the input register and
+       the allocator. The loop closes at ``u_qlnk``'s same-row bit
+       (217.7 ps) and at the selector's ``iss_successor`` register
+       (41.4 ps, setup 28.4 ps), so the plan's 670 ps describes no path.
+       The SRAM clock pins are reached 26 to 29 ps after the slice's mean
+       register arrival, which that path loses, and the 10% derate acts on
+       the read delay, not on the 50 ps setup.
+     - minor
+     - The plan names the loop's endpoints, the reach of the derate and the
+       lag of the SRAM's clock pin.
+     - the sign-off of ``mbr_slice_1ghz`` (slack at every corner)

@@ -1782,20 +1782,34 @@ side of the slice ports took at most 507.6 ps (``iss_data`` of ``u_slice1``
 into an egress FIFO's clock gate enable) and 502.2 ps (``rst_n`` of
 ``u_slice1`` from the core reset register), and the slice's side at most
 about 500 ps (``wgt_value`` into the selector's score registers). Both sides
-must therefore gain about 20 ps, which the threshold choice below gives to
-each, and 480 ps for the top with 485 ps for the slice keeps the two gains
-alike. The share holds in all four orientations for the reason given in the
-slice port budgets. The own budget check measures the top's side against
-480 ps.
+must therefore gain about 20 ps, and 480 ps for the top with 485 ps for the
+slice keeps the two gains alike. The share holds in all four orientations for
+the reason given in the slice port budgets. The own budget check measures the
+top's side against 480 ps.
+
+The two shares fill the period, so they leave nothing for the clock between
+the levels, and both are measured with ideal clocks. With propagated clocks a
+slice pin group of the grade's first routed top lost 40 to 71 ps (for
+example, ``rst_n`` of ``u_slice1``, whose launching register is clocked about
+50 ps after the slice's registers). The shares are therefore planning figures
+for each level's layout. The boundary is signed off by the flat timing of both
+levels together, with both trees and extracted wires, which the project's own
+check runs at 1.0 ns.
 
 The slice's state loop starts at the ``u_bst0`` read, 218 ps from the clock
-in the register file's typical view and 240 ps with its 10% derate, and ends
-at the write data, whose setup is 50 ps and 55 ps derated. Of the 965 ps,
-670 ps remain for the row compare, the empty test, the bypass multiplexer and
-their wires, less the skew between the SRAM's clock pin and the bypass
-register's. At 1.111 ns the loop was not among the worst paths: timed at
-1.0 ns on the 0.9 GHz layout, the worst path from ``u_bst0`` read data meets
-by 41 ps and the worst into its write data by 76 ps, with mostly RVT cells.
+in the register file's typical view and 240 ps with its 10% derate, which
+acts on the read delay and not on the timing checks. The written state (the
+new tail and its row) comes from the input register and the allocator, so
+the loop closes through the row compare and the empty test at the registers
+that hold their result, not at the write data: the same-row bit written into
+``u_qlnk`` and the selector's ``iss_successor`` register. The latter is the
+tighter (setup 28 ps). Of the 965 ps, about 700 ps remain for the compare,
+the test and their wires, less the lead of the SRAM's clock pin over the
+register's: in the 0.9 GHz slice the SRAM clock pins were reached 26 to 29 ps
+after the mean register arrival, which this path loses. Timed at 1.0 ns on
+the 0.9 GHz layout, ``iss_successor`` met by 41 ps and the same-row bit by
+218 ps. The worst path into the write data (76 ps) is the allocator's, from
+``entry_free``.
 
 Both trees keep the 0.9 GHz grade's structure. The slice's tree is built for a
 skew of 30 ps, which the slice's 0.9 GHz tree met (9.6 ps at SS, insertion
@@ -1829,13 +1843,30 @@ top     reweight conflict counters, bucket levels,         -51 to    mostly RVT
         lane data registers                                -49 ps
 ======= ================================================== ========= =========================
 
-The slice misses on 85 endpoints (total -1.2 ns), the top on more than 400
-(total -31.5 ns). No group is bound by a macro or by wire: 90% of
-the slice's cells and 64% of the top's are RVT (SLVT 1.8% and 16.8%). In the
-kit's SS libraries an LVT gate is about a fifth faster than its RVT twin and an
-SLVT gate about a third (``NAND2xp5`` and ``AND2x2`` at a mid slew and load),
-and LVT is not limited. A path of 600 ps of RVT logic gains about 120 ps in
-LVT, which covers every group above.
+The slice misses on 85 endpoints (total -1.2 ns) and the top on 1,677 (total
+-31.5 ns). No group is bound by a macro or by wire. 90% of the slice's cells
+and 64% of the top's are RVT (SLVT 1.8% and 16.8%), and in the kit's SS
+libraries an LVT gate is about a fifth faster than its RVT twin and an SLVT
+gate about a third (``NAND2xp5`` and ``AND2x2`` at a mid slew and load). The
+level's mix does not hold for its worst paths, though. The top's worst path,
+from the lanes' charge cost into the park window's ``head_full``, has 33 SLVT
+cells, 5 LVT cells and no RVT cell in its 38 stages, and with every RVT cell
+of the top in LVT it still misses on 1,025 endpoints by up to 61 ps. What
+else binds the top's groups:
+
+* The flops. Synthesis maps nearly all of them to RVT, and repair changes the
+  launching flop of a failing path but not the capturing one. An RVT
+  ``SDFHx1`` takes about 18 ps longer from clock to output than its LVT twin
+  and needs about 10 ps more setup at SS.
+* The clock gates. 80 of the top's failing endpoints are enables of the park
+  window's row and head gates, which repair had sized to the DC variants
+  (``ICGx6p67DC`` and ``ICGx8DC``). Their enable setup is about 72 ps at SS in
+  SLVT, against about 41 ps for ``ICGx1`` to ``ICGx5``. A gate's clock pin is
+  also reached ahead of the registers behind it, by the depth of the gated
+  branch (about 100 ps at the top), and its enable loses that lead.
+
+The slice's groups are RVT-bound as the level's mix says: with every RVT cell
+in LVT it misses on 5 endpoints by at most 29 ps.
 
 How the grade is reached
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1847,15 +1878,21 @@ How the grade is reached
   0.9 GHz grade, unchanged.
 * Timing repair after placement, after the tree and at global route, as in
   the 0.9 GHz grade, which sizes, swaps threshold voltage and buffers with the
-  grade's constraints. SLVT cells with more than a set slack go back to LVT
-  after each repair at the top (40 ps in the 0.9 GHz grade), and the slice
-  gets the same floor if its share rises above 15%.
+  grade's constraints.
+* At the top, every flop that synthesis left in RVT is placed in LVT, the DC
+  clock gates are barred, and SLVT cells with more than 40 ps of slack go back
+  to LVT after the repairs of the tree and the global route too. The 0.9 GHz
+  grade does so after placement alone, and neither grade after the repair on
+  extracted wires. The slice keeps the 0.9 GHz grade's settings while its
+  SLVT share stays under 15%.
 * The last misses after detailed routing are repaired on extracted wires, and
   a route that leaves setup more than 20 ps short at global route stops before
   detailed routing, as in the 0.9 GHz grade.
 
 SLVT budget: at most 15% of the slice's cells and at most 22% of the top's,
-against the limit of 25%, so that a later repair can still use some.
+against the limit of 25%, so that a later repair can still use some. These
+are aims of the layout, read from each stage's cell report. The own SLVT
+check and the sign-off hold each level to the limit of 25%.
 
 The grade's settings are kept in files of their own, which the layout reads
 after the level's settings, and the grade builds in a folder of its own. The
