@@ -124,8 +124,8 @@ own-checks-cases: xcheck-case slvt-share-case scan-shift-case flat-timing-case
 # the slice alone from its sign-off run, held to a clock-pin slew that no tree meets
 flat-timing-slew-case:
 	@$(call expect_fail,python3 scripts/flat_timing.py --clock-slew-ps 20 --top mbr_slice --out $(CHECKS)/cases/flat_timing_slew \
-	  $(call FLAT_MODES,mbr_slice) --netlist $(SIGNOFF_OUT)/mbr_slice/layout/final.v \
-	  --spef SS=$(SIGNOFF_OUT)/mbr_slice/parasitics/SS.spef --spef FF=$(SIGNOFF_OUT)/mbr_slice/parasitics/FF.spef,flat_timing_slew,above 20 ps)
+	  $(call FLAT_MODES,mbr_slice) --netlist $(SLICE_RUN)/layout/final.v \
+	  --spef SS=$(SLICE_RUN)/parasitics/SS.spef --spef FF=$(SLICE_RUN)/parasitics/FF.spef,flat_timing_slew,above 20 ps)
 
 # the issue side held to 200 ps, which no copy meets
 slice-budgets-case:
