@@ -193,6 +193,18 @@ their B pin from the net of their own A pin, with under a micron of new wire
 each. The inverter that fed one of the two pins stays in place without a
 load.
 
+The 1.0 GHz grade
+-----------------
+
+The 1.0 GHz grade keeps this floorplan at both levels: the outlines, cores,
+rows, SRAM and slice places, the monitor site, the power grid and the bumps
+come from the same settings. The pins are chosen by ``place_pins`` from the
+netlist, so a new netlist would move them. The grade's floorplan therefore
+replaces every signal pin, after ``place_pins``, with the shape and layer
+that the 0.9 GHz grade's final DEF gives it: the slice's from the 0.9 GHz
+slice, the top's from release 1.3's top. The ``frozen`` checks of both
+configurations compare pins, pin order and outline with those DEFs.
+
 Pins
 ----
 

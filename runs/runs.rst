@@ -65,10 +65,19 @@ top of 1.1, release 1.3       68a481c   sign-off   +49.4     0        +10.2     
 top of 1.2, release 1.3       68a481c   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      release_1_3.rst
 top of 1.3, release 1.3       68a481c   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      release_1_3.rst
 own checks 8                  68a481c   own checks +49.4     0        +10.2     --         --        --       --         release_1_3.rst
+bench at 1.0 ns, top         a2db9d9   bench      --        --       --        --         --        --       --         grade_1ghz_1.rst
+slice 1.0 GHz, pins anew      a2db9d9   route      +19.9     0        +14.5     1          0         21,797   3,211      grade_1ghz_1.rst
+top 1.0 GHz, first settings   a2db9d9   global rt  -44.8     -5.65    --        --         --        60,941   10,073     grade_1ghz_1.rst
+top 1.0 GHz, pins anew        903ce9e*  route      +13.6     0        +12.2     97         0         58,730   9,901      grade_1ghz_1.rst
+slice 1.0 GHz, pins copied    903ce9e   route      +32.8     0        +10.6     5          0         21,639   3,187      grade_1ghz_1.rst
+top 1.0 GHz, pins copied      903ce9e   route      +6.4      0        +12.0     142        0         59,359   9,962      grade_1ghz_1.rst
+slice sign-off, 1.0 GHz       b5f2e1d   sign-off   +41.0     0        +8.6      --         0         21,893   3,198      grade_1ghz_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
 in the park queue's stage (c8473b8) or, for release 1.1, working copies on top
-of that commit with the change of the row (da0a0d5). Cells are those of the
+of that commit with the change of the row (da0a0d5). The 1.0 GHz top with its
+pins chosen anew (903ce9e*) ran on that commit's settings before the pin copy
+was added to it. Cells are those of the
 stage's netlist without fill and taps, and the area is their cell area. Figures marked * are the flow's own final report, where the sign-off run
 ran only the power, drop, grid, routing and DRC checks.

@@ -1,0 +1,114 @@
+1.0 GHz grade 1: first layouts of both levels
+=============================================
+
+Both levels of the 1.0 GHz grade were built with ``make GRADE=1ghz`` from the
+grade's synthesis at 1.0 ns (commits 8e9645e to 903ce9e), at 8 threads, and
+judged at placement and global route by the flow's own reports (SS setup with
+ideal clocks at placement, propagated after the tree; hold at the worst
+corner). The top read the 1.0 GHz slice's views.
+
+Bench at 1.0 ns
+---------------
+
+Before any layout, ``signoff run signoff/mbr_top_1ghz.toml --only
+lock,design,bench`` ran all twelve runs of the release 1.3 bench on the rtl
+with both patches at ``period_ns = 1.0``. Every run printed BENCH PASS, with
+1,999 requests issued and 1,998 parked per 1,000 cycles and a latency of 9
+cycles at every slice, as at 1.111 ns. The figures are counted in cycles, and
+the bench is a zero-delay simulation, so the period changes only the
+interleaving with ``apb_clk``. No test failed, so the locked bench has no miss
+at this period.
+
+Slice
+-----
+
+The first slice met the period in the flow at once: +19.9 ps of setup and
++14.5 ps of hold after routing, with 1.7% SLVT. Its sign-off run failed
+``frozen`` on 299 pin shapes and 294 pin places, because ``place_pins`` had
+chosen the pins anew for the new netlist. The grade's floorplan now copies
+every signal pin, shape for shape, from the 0.9 GHz grade's final DEF
+(``flow/copy_pins.tcl``), after ``place_pins``. The floorplan's DEF then
+equals the 0.9 GHz slice's in all 306 signal pins, and the same script gives
+the top its 397 pins from release 1.3's final DEF.
+
+======================== ========= ========= ========= ========= =========
+Slice, pins copied       place     cts       grt       route     final
+======================== ========= ========= ========= ========= =========
+setup (ps)               +55.2     +18.5     +18.4     +32.8     +32.8
+hold (ps)                +12.3     +10.0     +10.7     +10.6     +10.6
+SLVT share               6.4%      4.9%      3.5%      3.5%      3.5%
+======================== ========= ========= ========= ========= =========
+
+The global route ended with 5 overflowed tracks on 5 edges (the 0.9 GHz
+slice: 1), and the router left no violation.
+
+Top, first run
+--------------
+
+The first top run took the 0.9 GHz grade's settings unchanged. It missed by
+44.8 ps at global route, after a repair from -62.4 ps, and stopped at the
+route entry check (-20 ps) with 24.6% SLVT.
+
+==================== ========= ================================================
+Slack at global      Paths     Cause
+route (ps)
+==================== ========= ================================================
+-44.8 to -35.5       lanes to  the park window's row clock gates: the gate's
+                     the row   clock pin is about 100 ps ahead of the launching
+                     gates'    flop, since the gated branch below it is that
+                     enables   long, and repair had sized the gates to the DC
+                               variants, whose enable setup is 72 ps at SS
+                               against 41 ps for ICGx1 to ICGx5
+-44.4 (tree)         reweight  counts behind one gate to conflicts behind
+                     counts to another, 48 ps of skew, into an RVT flop with
+                     conflicts 36.5 ps of setup
+-40.9 to -37.1       scan_mode flow constraints only: ``scan_mode`` at the
+                     to the    request ports' 560 ps reaches the APB read data
+                     APB read  through the reset bypass, within the 1,000 ps
+                     data      crossing bound; sign-off holds the pin at 0
+==================== ========= ================================================
+
+Repair took the SLVT share from 14.6% at placement to 24.0% after the tree,
+since only the placement stage sent SLVT cells with slack back to LVT.
+
+Top, second run
+---------------
+
+The grade's settings (``flow/1ghz/mbr_top.tcl``) take every flop that
+synthesis left in RVT to LVT at the scan swap (about 18 ps less from clock to
+output and 10 ps less setup at SS, and LVT is not limited), bar the DC clock
+gates, and return SLVT cells with over 40 ps of slack to LVT after the
+repairs of the tree and the global route too. The grade's flow constraints
+give ``scan_en`` and ``scan_mode`` no input delay, since both are constant in
+the functional mode and are timed at 10 ns in shift.
+
+=============================== ========= ========= ========= ========= =========
+Top, second settings, pins      place     cts       grt       route     final
+copied
+=============================== ========= ========= ========= ========= =========
+setup (ps)                      +34.4     -3.4      -5.8      +6.4      +6.4
+hold (ps)                       -6.8      +10.0     +6.2      +12.0     +12.0
+SLVT share                      25.3%     22.5%     22.1%     22.0%     22.0%
+=============================== ========= ========= ========= ========= =========
+
+The same settings with the pins that ``place_pins`` chose had reached +1.8 ps
+at global route and +13.6 ps after routing, with 23.4% SLVT. At global route
+the worst paths with the copied pins were the lanes' charge cost into
+``lane_data_q`` (-5.8 ps), the row gates' enables (-3.7 ps) and a request
+port into the ingress parity flags (-3.5 ps). The global route ended with 142
+overflowed tracks (the 0.9 GHz top: 58), which the router cleared: no
+violation was left.
+
+Released configurations
+-----------------------
+
+The shared scripts changed (``open.tcl``, ``floorplan.tcl``,
+``scan_swap.tcl``, ``cts.tcl``, ``grt.tcl`` and the Makefile), each new step
+under a setting that only the grade sets. ``make all-levels`` of the 0.9 GHz
+grade at commit 903ce9e, in a build folder of its own, gave the final DEFs of
+the slice, release 1.1's top, release 1.2's top and release 1.3's top with
+the checksums ``dd573d4e``, ``5ac1e94b``, ``121fecc1`` and ``4a70221e``, as
+released.
+
+Layout pictures: ``runs/images/mbr_slice_1ghz_final.png`` and
+``runs/images/mbr_top_1ghz_final.png``.
