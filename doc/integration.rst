@@ -87,6 +87,46 @@ the same DEF after that run, and the manifest names it as not signed off.
 With the default folders the hand-off stops at the top's SPEF, since the
 ECO's sign-off run does not exist yet.
 
+Speed grades
+------------
+
+The block comes in two grades of the same function, release 1.3's: the
+0.9 GHz grade, whose top is release 1.3's ECO'd top, and the 1.0 GHz grade,
+built anew at both levels from the same RTL (configurations ``mbr_slice_1ghz``
+and ``mbr_top_1ghz``). The chip's floorplan takes either in the same place.
+
+======================================== ===================================================
+Same in both grades                      Different
+======================================== ===================================================
+outline and core of both levels          netlists, placement, clock trees and routing
+ports, pin shapes, pin layers and pin    GDS contents inside the outline
+order (held by each grade's ``frozen``
+check against the 0.9 GHz layouts)
+supply pins and the M8 and M9 mesh       timing models and parasitics of each corner
+SRAM places and the slices' places and   ``func`` constraints: ``clk`` at 1.0 ns, the
+orientations                             ``rst_n`` and crossing bounds at 1,000 ps
+the abstract of each level (the          the registers that the port budgets count from,
+hand-off's LEF is the same file in       and the clock insertion delay
+both, its header aside)
+the ``shift`` constraints, port delays,  the order of the flops in each scan chain, which
+resets, scan ports and cycle counts      is stitched by location, so test patterns are
+                                         made for each grade
+======================================== ===================================================
+
+``make handoff`` hands off the 0.9 GHz grade into build/handoff, and ``make
+handoff GRADE=1ghz`` the 1.0 GHz grade into build/1ghz/handoff, each with the
+sign-off runs of its own grade. The chip must time the block with the Liberty
+models, parasitics and constraints of the grade that it places; a 0.9 GHz
+model read at 1.0 ns describes another layout.
+
+The hand-off of the 1.0 GHz grade's development layouts (runs/grade_1ghz_1.rst)
+counts the ``clk`` ports from
+``u_registers/g_bucket[23].u_burst.value[8]$_SDFF_PP0_/CLK``, reached at
+269.0, 202.7 and 166.0 ps at SS, TT and FF, and the ``apb_clk`` ports from
+``u_apb/apb_prdata[11]$_SDFFE_PP0P_/CLK``, at 58.9, 43.0 and 34.6 ps. In
+``func`` the bound of ``rst_n`` and of the paths between the clocks is
+1,000 ps in this grade.
+
 Outline and placement
 ---------------------
 

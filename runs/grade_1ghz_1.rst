@@ -99,6 +99,67 @@ port into the ingress parity flags (-3.5 ps). The global route ended with 142
 overflowed tracks (the 0.9 GHz top: 58), which the router cleared: no
 violation was left.
 
+Sign-off and own checks
+-----------------------
+
+Both configurations were then signed off on these layouts, each in a whole
+run of the sign-off command with ``--record``, one at a time, at 8 cores: the
+slice in 38 minutes (commit b5f2e1d), the top in 57 minutes (commit
+63a85d9)::
+
+    SIGNOFF PASS mbr_slice_1ghz: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS mbr_top_1ghz: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+An earlier run of the slice without ``--record`` had failed only ``record``,
+since runs/signoff.csv had no row for the configuration. ``make GRADE=1ghz
+own-checks`` then passed on the same layouts, every bad case failing as it
+should::
+
+    flat_timing: PASS, mbr_top: worst setup 14.5 ps (func SS), worst hold 6.1 ps (shift FF), 4 blocks, 168518 nets in 4 parasitics files
+    slvt_share: PASS, build/1ghz/mbr_top/final/final.v: SLVT 13082 of 59363 cells, 22.0% against at most 25%
+    scan_shift mbr_top ...: PASS, 11 chains of 1873, 1873, 1873, 1873, 1873, 1873, 1873, 1873, 6735, 6736, 69 flops shift through in 6832 cycles
+    BUDGET func: 24 of 24 within their shares
+    BUDGET shift: 4 of 4 within their shares
+
+The worst top side of a slice port was 419.5 ps (``iss_data[5]`` of
+``u_slice3``) against the 480 ps share. The clock-pin slew of the flat run was
+49.7 ps at SS and 28.8 ps at FF (limit 60). The xcheck benches clock at
+1.111 ns in a zero-delay simulation, so their pass makes no timing statement
+at either period.
+
+The two grades, each level from its sign-off run: the 0.9 GHz grade from the
+release 1.3 run (commit 68a481c, release 1.3's top), the 1.0 GHz grade from the
+runs above. The SLVT share is the own check's on the final netlist.
+
+=============================== ============ ============ ============ ============
+Figure                          Slice        Slice        Top          Top
+                                0.9 GHz      1.0 GHz      0.9 GHz      1.0 GHz
+=============================== ============ ============ ============ ============
+setup slack, SS                 +35.1 ps     +41.0 ps     +49.4 ps     +14.5 ps
+hold slack, worst corner        +14.8 ps     +8.6 ps      +10.2 ps     +11.9 ps
+cells at synthesis              19,194       19,390       47,750       47,993
+cells in the final layout       22,153       21,893       57,427       59,363
+cell area                       3,215.8 um2  3,198.4 um2  9,741.8 um2  9,962.4 um2
+SLVT share, final netlist       1.7%         3.4%         16.8%        22.0%
+clock latency, SS               135.9 ps     131.0 ps     286.2 ps     268.9 ps
+clock skew, SS                  9.6 ps       10.8 ps      17.8 ps      31.4 ps
+power at the workload           13.4 mW      14.0 mW      72.4 mW      76.5 mW
+static IR drop                  0.25%        0.24%        0.68%        0.71%
+routed wire                     122,840 um   126,570 um   569,087 um   569,960 um
+=============================== ============ ============ ============ ============
+
+The top's mutant checks drew a few mutants of their own, since the grade's
+configuration reads the patched RTL from another folder: 28 of 30 and 15 of
+20 caught, with 2, 90 and 106 beside the known survivors 26, 98, 107 and 110.
+The slice caught 26 of 30 and 20 of 20: its 22 survived because the run list
+that the grade took from release 1.3's top has no ``test=fetch``. Each new
+survivor was run alone against every test of the bench: ``test=rowrun`` alone
+catches 90 and 106 (after ``test=reweight`` in one run it does not), and
+``test=fetch`` catches 22. The grade's run list now has ``test=rowrun`` alone
+and ``test=fetch`` beside ``test=credits``, with ``test=order`` joined to
+the latency run to stay at twelve runs (24 s of simulation in all at 1.0 ns,
+every run passing). No test caught 2, which signoff/pending lists.
+
 Released configurations
 -----------------------
 

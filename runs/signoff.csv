@@ -72,6 +72,25 @@ mbr_top_1_3,setup_slack_ns,0.049437
 mbr_top_1_3,synth_cells,47750
 mbr_top_1_3,timed_endpoints,56148
 mbr_top_1_3,wire_length_um,569120
+mbr_top_1ghz,bench_issue_per_kcycle,1999
+mbr_top_1ghz,bench_latency_slice0,9
+mbr_top_1ghz,bench_latency_slice1,9
+mbr_top_1ghz,bench_latency_slice2,9
+mbr_top_1ghz,bench_latency_slice3,9
+mbr_top_1ghz,bench_parked_issue_per_kcycle,1998
+mbr_top_1ghz,cell_area_um2,9962.44
+mbr_top_1ghz,core_area_um2,57310.1
+mbr_top_1ghz,die_area_um2,58349.2
+mbr_top_1ghz,excepted_endpoints,260
+mbr_top_1ghz,exceptions,16
+mbr_top_1ghz,hold_slack_ns,0.011894
+mbr_top_1ghz,max_delays_ns,11
+mbr_top_1ghz,period_ns,1
+mbr_top_1ghz,power_mw,76.4952
+mbr_top_1ghz,setup_slack_ns,0.014528
+mbr_top_1ghz,synth_cells,47993
+mbr_top_1ghz,timed_endpoints,56148
+mbr_top_1ghz,wire_length_um,569960
 mbr_top_eco,bench_issue_per_kcycle,1999
 mbr_top_eco,bench_latency_slice0,9
 mbr_top_eco,bench_latency_slice1,9
