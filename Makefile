@@ -257,8 +257,8 @@ signoff-timing: $(BUILD)/$(LEVEL)/final/final.gds sram-views
 signoff-levels: all-levels sram-views
 	@status=0; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level$(grade_suffix).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
-	    --out $(SIGNOFF_OUT)/$$level$(grade_suffix) || status=1; \
+	  $(SIGNOFF) run signoff/$${level}$(grade_suffix).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	    --out $(SIGNOFF_OUT)/$${level}$(grade_suffix) || status=1; \
 	done; exit $$status
 
 # every configuration of both grades, releases 1.1 and 1.2 included, and the own checks of
