@@ -234,9 +234,10 @@ ci-flow:
 
 # the SRAMs' timing views for the sign-off without their power tables, since the
 # specification counts each SRAM at a fixed power, which the sign-off configurations give
-SRAM_VIEWS := $(BUILD)/sram/fakeregfile_128x64.lib $(BUILD)/sram/fakeram_256x64.lib
+# (in build/sram for both grades, where the configurations name them)
+SRAM_VIEWS := build/sram/fakeregfile_128x64.lib build/sram/fakeram_256x64.lib
 
-$(BUILD)/sram/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
+build/sram/%.lib: $(LIB_DIR)/%.lib scripts/sram_views.py
 	@mkdir -p $(@D)
 	python3 scripts/sram_views.py $< $@
 
