@@ -73,6 +73,14 @@ PIN_DEF_mbr_slice := build/mbr_slice/final/final.def
 PIN_DEF_mbr_top := build/eco13/final/final.def
 pin_def = $(if $(GRADE),$(PIN_DEF_$(1)))
 
+# made by the 0.9 GHz grade's own rules where a grade's build needs them first
+ifneq ($(GRADE),)
+$(PIN_DEF_mbr_slice):
+	$(MAKE) GRADE= LEVEL=mbr_slice final
+$(PIN_DEF_mbr_top):
+	$(MAKE) GRADE= eco13
+endif
+
 # the rtl of a level; the 1.0 GHz grade's top has release 1.3's function, the rtl with
 # both releases' patches
 rtl_dir = $(if $(and $(GRADE),$(filter mbr_top,$(1))),$(ECO13_SOURCES)/rtl,rtl)
