@@ -158,7 +158,19 @@ catches 90 and 106 (after ``test=reweight`` in one run it does not), and
 ``test=fetch`` catches 22. The grade's run list now has ``test=rowrun`` alone
 and ``test=fetch`` beside ``test=credits``, with ``test=order`` joined to
 the latency run to stay at twelve runs (24 s of simulation in all at 1.0 ns,
-every run passing). No test caught 2, which signoff/pending lists.
+every run passing). No test run alone caught 2.
+
+With that list (commit df66c80), ``signoff run ... --only
+bench,coverage,mutants,gatesim`` of both configurations passed every check::
+
+    slice  PASS  bench 15 of 15, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24 (27 of 30, 20 of 20)
+    top    PASS  bench 16 of 16, coverage 3 of 3, mutants 2 of 2, gatesim 24 of 24 (29 of 30, 17 of 20)
+
+The run ``test=latency,batches,order`` caught top 2, ``test=rowrun`` caught
+90 and 106, and ``test=credits,fetch,apb`` slice 22. The survivors left are
+those of the 0.9 GHz grade: top 26, 98, 107 and 110 and slice 6, 7 and 26,
+whose reasons signoff/pending gives. Coverage is unchanged (slice 100% of
+lines and 98.5% of branches, top 99.9% and 98.9%).
 
 Released configurations
 -----------------------

@@ -74,6 +74,7 @@ top 1.0 GHz, pins copied      903ce9e   route      +6.4      0        +12.0     
 slice sign-off, 1.0 GHz       b5f2e1d   sign-off   +41.0     0        +8.6      --         0         21,893   3,198      grade_1ghz_1.rst
 top sign-off, 1.0 GHz         63a85d9   sign-off   +14.5     0        +11.9     --         0         59,363   9,962      grade_1ghz_1.rst
 own checks, 1.0 GHz           63a85d9   own checks +14.5     0        +6.1      --         --        --       --         grade_1ghz_1.rst
+bench runs of the grade       df66c80   mutants    --        --       --        --         --        --       --         grade_1ghz_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
