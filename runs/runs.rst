@@ -75,6 +75,7 @@ slice sign-off, 1.0 GHz       b5f2e1d   sign-off   +41.0     0        +8.6      
 top sign-off, 1.0 GHz         63a85d9   sign-off   +14.5     0        +11.9     --         0         59,363   9,962      grade_1ghz_1.rst
 own checks, 1.0 GHz           63a85d9   own checks +14.5     0        +6.1      --         --        --       --         grade_1ghz_1.rst
 bench runs of the grade       df66c80   mutants    --        --       --        --         --        --       --         grade_1ghz_1.rst
+CI dry run, alone             3ad63ac   CI         --        --       --        --         --        --       --         ci_2.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
