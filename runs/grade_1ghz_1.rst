@@ -185,3 +185,37 @@ released.
 
 Layout pictures: ``runs/images/mbr_slice_1ghz_final.png`` and
 ``runs/images/mbr_top_1ghz_final.png``.
+
+Hand-off
+--------
+
+``make GRADE=1ghz handoff`` on these layouts and sign-off runs wrote
+build/1ghz/handoff. Its manifest gives ``PASS`` for both levels, and each run
+read the DEF handed off and timed the SPEF of each corner. Each level's LEF
+abstract is the same file as the one that the release 1.3 run's hand-off
+wrote for the 0.9 GHz grade, its header aside. The ``clk`` ports count from
+``u_registers/g_bucket[23].u_burst.value[8]$_SDFF_PP0_/CLK``, reached at
+269.0, 202.7 and 166.0 ps at SS, TT and FF (the 0.9 GHz grade: 286.1, 216.1
+and 177.4 ps at another register).
+
+What failed or went unchecked
+-----------------------------
+
+* The first slice failed ``frozen`` on its pins, and the first top stopped at
+  global route 44.8 ps short; both are described above.
+* The first sign-off run of the slice failed ``record``, since the
+  configuration had no figures yet.
+* The grade's run list changed after both whole sign-off runs. Its bench,
+  coverage, mutant and gate-level checks were run again with it, the other
+  checks were not.
+* The top's global route ends with 142 overflowed tracks, more than the
+  0.9 GHz top's 58, which the router clears; the row ``grt-overflow`` lists
+  both.
+* Hold inside the slice is 8.6 ps at its own sign-off and 6.1 ps in the flat
+  timing of both levels (shift mode, FF), above 0 but below the 10 ps that
+  repair aims at.
+* The top's SLVT share ends at 22.0%, the plan's aim, and repair after
+  detailed routing has no SLVT recovery.
+* None of these runs is the release run: the release of both grades from a
+  clean clone, with the released configurations' sign-off runs, is still to
+  be made.
