@@ -176,7 +176,9 @@ Clocks and modes
 Clock       ``func``    ``shift``   Use
 =========== =========== =========== ===========================================
 ``clk``     1.111 ns    10 ns       core of both levels, one tree in the top
-                                    and one in each slice
+            (1.0 ns in              and one in each slice
+            the 1.0 GHz
+            grade)
 ``apb_clk`` 10 ns       10 ns       APB side of the bridge, asynchronous to
                                     ``clk``
 =========== =========== =========== ===========================================
@@ -416,7 +418,8 @@ Not checked
 What the chip must provide
 --------------------------
 
-* ``clk`` at 1.111 ns and ``apb_clk`` at 10 ns, asynchronous to each other,
+* ``clk`` at 1.111 ns (1.0 ns for the 1.0 GHz grade) and ``apb_clk`` at 10 ns,
+  asynchronous to each other,
   both at 10 ns in shift, running during every reset and balanced to the
   block's insertion delay.
 * ``rst_n`` and ``apb_rst_n`` of at least the lengths above, with ``rst_n``

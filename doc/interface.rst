@@ -14,7 +14,7 @@ Ports of mbr_top
 =================== ===== ======= =====================================================
 Port                Dir   Width   Function
 =================== ===== ======= =====================================================
-``clk``             in    1       core clock, 1.111 ns
+``clk``             in    1       core clock, 1.111 ns (1.0 ns in the 1.0 GHz grade)
 ``rst_n``           in    1       core reset, active low, asserted asynchronously
 ``apb_clk``         in    1       APB clock, 10 ns
 ``apb_rst_n``       in    1       APB reset, active low, asserted asynchronously
@@ -217,7 +217,8 @@ The register file lives in the core domain and is reached through a
 request/acknowledge handshake, and ``apb_pready`` stays low until the core has
 answered. An access is counted in ``apb_clk`` edges from the edge that samples
 its setup phase to the edge that samples ``apb_pready`` high, both included.
-The figures hold at the ``clk`` period of 1.111 ns.
+The figures hold at the ``clk`` periods of both grades, 1.111 ns and 1.0 ns,
+where the testbench checks them.
 
 =========================================== ====================
 Access                                      ``apb_clk`` cycles
@@ -263,7 +264,8 @@ after edge ``R + 1``                           the core's answer, without an err
 ============================================== ===========================================
 
 With ``clk`` at 1.111 ns, an access answers in this way when ``rst_n`` falls
-in the last 1.1 to 2.2 ns before edge ``R + 1`` (by the phase of the clocks) or later. Where the second
+in the last 1.1 to 2.2 ns before edge ``R + 1`` (by the phase of the clocks) or later,
+and at 1.0 ns in the last 1.0 to 2.0 ns. Where the second
 ``clk`` edge after the fall coincides with edge ``R + 1``, or the fall itself
 coincides with a ``clk`` edge, either result can occur. The table holds for a
 core reset of at least its minimum length. A write that the core answered has

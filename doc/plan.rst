@@ -65,7 +65,8 @@ Clocks and modes
 ============ ========== ======================================================
 Clock        Period     Use
 ============ ========== ======================================================
-``clk``      1.111 ns   core, both levels
+``clk``      1.111 ns   core, both levels (1.0 ns in the 1.0 GHz grade, section
+                        Grade of 1.0 GHz)
 ``apb_clk``  10 ns      APB side of the bridge, asynchronous to ``clk``
 ============ ========== ======================================================
 
