@@ -65,7 +65,7 @@ top of 1.1, release 1.3       68a481c   sign-off   +49.4     0        +10.2     
 top of 1.2, release 1.3       68a481c   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      release_1_3.rst
 top of 1.3, release 1.3       68a481c   sign-off   +49.4     0        +10.2     --         0         57,427   9,742      release_1_3.rst
 own checks 8                  68a481c   own checks +49.4     0        +10.2     --         --        --       --         release_1_3.rst
-bench at 1.0 ns, top         a2db9d9   bench      --        --       --        --         --        --       --         grade_1ghz_1.rst
+bench at 1.0 ns, top          a2db9d9   bench      --        --       --        --         --        --       --         grade_1ghz_1.rst
 slice 1.0 GHz, pins anew      a2db9d9   route      +19.9     0        +14.5     1          0         21,797   3,211      grade_1ghz_1.rst
 top 1.0 GHz, first settings   a2db9d9   global rt  -44.8     -5.65    --        --         --        60,941   10,073     grade_1ghz_1.rst
 top 1.0 GHz, pins anew        903ce9e*  route      +13.6     0        +12.2     97         0         58,730   9,901      grade_1ghz_1.rst
@@ -76,6 +76,9 @@ top sign-off, 1.0 GHz         63a85d9   sign-off   +14.5     0        +11.9     
 own checks, 1.0 GHz           63a85d9   own checks +14.5     0        +6.1      --         --        --       --         grade_1ghz_1.rst
 bench runs of the grade       df66c80   mutants    --        --       --        --         --        --       --         grade_1ghz_1.rst
 CI dry run, alone             3ad63ac   CI         --        --       --        --         --        --       --         ci_2.rst
+slice 1.0 GHz, release 1.4    955c6fa   sign-off   +41.0     0        +8.6      --         0         21,893   3,198      release_1_4.rst
+top 1.0 GHz, release 1.4      955c6fa   sign-off   +14.5     0        +11.9     --         0         59,363   9,962      release_1_4.rst
+own checks 9, 1.0 GHz         955c6fa   own checks +14.5     0        +6.1      --         --        --       --         release_1_4.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
