@@ -509,7 +509,8 @@ floorplan is changed.
        flops in LVT, bar the DC gates and return SLVT with slack to LVT
        after every repair before routing. The first top with them met in
        the flow by 6.4 ps with 22.0% SLVT.
-     - runs/grade_1ghz_1.rst, the sign-off of ``mbr_top_1ghz``
+     - runs/grade_1ghz_1.rst, the sign-off of ``mbr_top_1ghz`` with the
+       release bars in release 1.4's run (runs/release_1_4.rst)
    * - SG-2
      - 80 of the top's failing endpoints are enables of the park window's
        row and head gates, which repair had sized to the DC variants,

@@ -70,6 +70,9 @@ both levels, each run having read the DEF handed off, and each level's LEF is
 the same file as the 0.9 GHz grade's hand-off LEF of the release 1.3 run, its
 header aside.
 
+Both final layouts are those of the development runs, whose pictures are
+runs/images/mbr_slice_1ghz_final.png and runs/images/mbr_top_1ghz_final.png.
+
 Two grades
 ----------
 
