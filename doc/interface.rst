@@ -104,7 +104,8 @@ the bit.
 ``reqN_ready`` can fall for a requester that obeys the throttle in these
 cases, each while its cause lasts:
 
-* the ingress buffer's head is held because its crossbar FIFO has no room,
+* the ingress buffer's head is held because its crossbar FIFO (four entries,
+  counting requests in the admission register) has no room,
   or no lane or slice room is left by the other port's request, with no
   release in the cycle (back-pressure from a slice or an issue port),
 * the park write buffer is full during a spill into the park SRAMs, which
@@ -201,7 +202,7 @@ Address         Name                     Type Reset   Contents
 0x100+16b       BUCKET_RATE[b]           RW   0       [15:0] refill per cycle in 1/256 sector
 0x104+16b       BUCKET_BURST[b]          RW   0x40    [11:0] burst limit in sectors; a value below 4 is stored as 4
 0x108+16b       BUCKET_LEVEL[b]          RO   --      [19:0] level in 1/256 sector
-0x300+4i        SHARE[i]                 RW   0x10    [7:0] queue entries per slice that instance ``i`` may hold (0 to 128)
+0x300+4i        SHARE[i]                 RW   0x10    [7:0] queue entries per slice that instance ``i`` may hold (0 to 128); a value above 128 reads back as written and acts as 128
 0x320+4i        WEIGHT_BASE[i]           RW   0x8     [3:0] base selector weight of instance ``i``
 0x340+4i        WEIGHT[i]                RO   0x8     [3:0] weight in use for instance ``i``
 0x400+16i       ADMITTED[i]              RC   0       requests of instance ``i`` admitted without parking, wraps
@@ -225,7 +226,8 @@ Access                                      ``apb_clk`` cycles
 =========================================== ====================
 normal access, decoded or not               5
 normal access whose setup phase is sampled  6
-at the edge after the previous access ended
+at the edge after a previous access to the
+core (decoded or not) ended
 access while the core is not ready, ended   2
 with an error
 first access after an APB reset, with its   9
@@ -234,7 +236,9 @@ setup phase sampled at edge 1
 
 An access to an undecoded word passes through the handshake like any other,
 so it takes the cycles of a normal access and its error comes with the
-response.
+response. An access ended with the not-ready error never reaches the core, so
+the next access is a normal one (5 cycles) even when its setup phase is sampled
+at the edge after it.
 
 While the core domain is in reset, the access completes with ``apb_pslverr``
 high and read data 0, and changes nothing. An access whose setup phase is
@@ -247,8 +251,9 @@ the read data and effect that the core answered, without an error, or
 time at which ``rst_n`` falls, counted from edge ``R``, the ``apb_clk`` edge
 at which the bridge passes the access to the core. ``R`` is edge 1 of a normal
 access (the edge that samples the setup phase), edge 2 of an access whose
-setup phase is sampled at the edge after the previous access ended, and later
-after an APB reset.
+setup phase is sampled at the edge after a previous access to the core ended,
+and later after an APB reset. After an access ended with the not-ready error,
+``R`` is edge 1.
 
 ============================================== ===========================================
 ``rst_n`` falls                                Result

@@ -14,7 +14,8 @@ bank slices. Each slice queues requests per instance and bank and issues them
 through a batch selector that prefers row hits. Two credit-based issue ports,
 one for each group of four pseudo-channels, feed the controller. Sustained
 throughput is two requests per cycle in and out, or 230 GB/s of 128-byte lines
-at 0.9 GHz.
+at 0.9 GHz, for requests spread over both issue ports, since each issue port
+and each slice takes at most one request per cycle.
 
 The ports, the request and issue words, the registers and the outcome wherever
 requests meet on one resource are given in *Interface of the memory bandwidth
@@ -417,8 +418,10 @@ parks            its (instance, slice) occupancy has reached ``SHARE[i]``, its
                  of its own instance
 parks            it would be admitted, but a release of this cycle takes its
                  lane, its crossbar FIFO room or a slice limit that it needs
-held             it would park, and its park queue holds 64 entries, or it
-                 would enter the park write buffer and the buffer is full
+held             it would park, and its park queue held 64 entries at the
+                 start of the cycle (a release of the queue in the same cycle
+                 makes no room), or it would enter the park write buffer and
+                 the buffer is full
 held             it would be admitted, and no lane is left for it or its
                  crossbar FIFO has no room, with no release in the cycle
 held             it would be admitted alone, but a slice limit is exceeded
@@ -583,11 +586,14 @@ Release
 Up to two requests are released per cycle. A head may be released when it is
 the oldest entry of its queue, or the second with the oldest released in the
 same cycle, its token test passes, its slice occupancy tests pass and its
-crossbar FIFO has room. A round-robin pointer over the instances picks the
-first two instances with such a head, the first for lane 0. When no second
-instance fits, lane 1 takes the second head of the lane 0 instance, which
-follows only if the first is released. Two releases to one slice need room for
-both. The pointer then moves past the last instance served.
+crossbar FIFO has room. A round-robin pointer over the instances, at instance 0 after a
+core reset, picks the first two instances whose heads pass these tests on
+their own, the first for lane 0. Lane 1 takes the head of the second instance
+if it fits beside lane 0's release (on one slice, the slice has room for
+both). Otherwise lane 1 takes the second head of the lane 0 instance if that
+passes, which follows only if the first is released, and otherwise releases
+nothing. No third instance is tried. The pointer then moves past the last
+instance served.
 
 Sustained throughput with parked traffic
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -911,7 +917,9 @@ Conflict counters
 ~~~~~~~~~~~~~~~~~
 
 An issued miss by instance ``i`` to a bank whose valid row is owned by instance
-``j`` (``j`` not ``i``) adds one to the conflict counter of ``i``. At the edge
+``j`` (``j`` not ``i``) adds one to the conflict counter of ``i``. Misses to
+one bank are judged in issue order, so a miss issued in the cycle after
+another miss to its bank counts against the owner that the first one set. At the edge
 at which the slice samples ``epoch`` high, ``cnt_conflict`` is loaded with the
 counters and the counters are cleared. An increment at that edge counts into
 the new epoch.
@@ -1228,8 +1236,10 @@ during shift. No other register has an asynchronous reset. A register with a
 reset takes it through its data input, which the scan multiplexer bypasses
 while ``scan_en`` is high, and the others have none, so shifting is not
 disturbed by the reset logic. ``scan_en`` enters on the west edge and is
-buffered as a tree to every scan flop and clock gate. It is timed in the
-``shift`` mode at 10 ns and held at 0 in the ``func`` mode.
+buffered as a tree to every scan flop and clock gate. The sign-off modes hold
+``scan_en`` and ``scan_mode`` by case analysis, at 1 in ``shift`` and at 0 in
+``func``, so no sign-off mode times the scan-enable tree. The layout's own
+constraints leave both pins free so that their trees get repair.
 
 Each of the top's chains 8 to 10 ends on a register with a reset. In the
 ``func`` mode ``scan_out`` is still the output of the chain's last flop, and it
@@ -1451,8 +1461,9 @@ read 0 and ended without an error.
 
 The undecoded access still passes through the request and acknowledge
 handshake, so it takes the cycles of a normal access (5 ``apb_clk`` cycles, 6
-when its setup phase is sampled at the edge after the previous access ended,
-and ``10 - k`` for an access set up at edge ``k`` after an APB reset). The
+when its setup phase is sampled at the edge after a previous access to the core
+ended, and ``10 - k`` for an access set up at edge ``k`` after an APB reset).
+After an access ended with the not-ready error the next one is a normal access. The
 register file in the core decodes nothing at such a word, so the access
 changes nothing there, and a read has no side effect. Accesses while the core
 is in reset end with an error in 2 cycles, as before.
@@ -1608,8 +1619,9 @@ acknowledge, so its value after power-up is never seen.
 
 Let ``R`` be the ``apb_clk`` edge at which the bridge raises ``request``: edge
 1 of a normal access, edge 2 of one whose setup phase is sampled at the edge
-after the previous access ended (design review ECO-4), later after an APB
-reset. For a fall of ``rst_n`` at time ``t`` during the access:
+after a previous access to the core, decoded or not, ended (design review
+ECO-4), later after an APB reset. After an access ended with the not-ready
+error, the next one is a normal access with ``R`` at edge 1. For a fall of ``rst_n`` at time ``t`` during the access:
 
 ========================================= =============================================
 ``rst_n`` falls                           Result
