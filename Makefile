@@ -8,8 +8,6 @@ BUILD := build$(if $(GRADE),/$(GRADE))
 include tools/tools.mk
 include flow/asap7.mk
 -include flow/mbr_top/top.mk
--include flow/mbr_top/eco.mk
--include flow/mbr_top/eco_1_3.mk
 -include scripts/checks.mk
 include model/murphi/model.mk
 .DEFAULT_GOAL := all
@@ -40,15 +38,13 @@ FLOW_FILES := flow/asap7.mk flow/asap7.tcl flow/open.tcl $(PNR_TOOL_FILES)
 # both levels from the rtl to GDS, the slice first, since the top's layout reads its views
 .DEFAULT_GOAL := all
 .PHONY: all-levels
-# the 1.0 GHz grade after the 0.9 GHz grade, whose releases 1.2 and 1.3 are ECOs on its top
+# the 1.0 GHz grade after the 0.9 GHz grade, whose final top it takes its frozen pins from
 all:
 	$(MAKE) all-levels
 	$(if $(GRADE),,$(MAKE) GRADE=1ghz all-levels)
 all-levels:
 	$(MAKE) LEVEL=mbr_slice gds views
 	$(MAKE) LEVEL=mbr_top gds
-	$(if $(GRADE),,$(MAKE) eco)
-	$(if $(GRADE),,$(MAKE) eco13)
 
 STAGES := floorplan place cts grt route final
 
@@ -67,30 +63,23 @@ mode_sdc = $(if $(filter func,$(2)),$(call func_sdc,$(1)),constraints/$(1)_$(2).
 # the grade's own settings of a level, which the layout reads after the level's
 grade_settings = $(if $(GRADE),flow/$(GRADE)/$(1).tcl)
 
-# the pins of a grade's level come from the final DEF of the 0.9 GHz grade's level, release
-# 1.3's top for the top, since the chip's floorplan holds either grade in the same place
+# the chip's floorplan holds either grade in the same place: the 1.0 GHz slice takes its pins
+# from the 0.9 GHz slice's final DEF, and the top of both grades from release 1.3's final top
 PIN_DEF_mbr_slice := build/mbr_slice/final/final.def
-PIN_DEF_mbr_top := build/eco13/final/final.def
-pin_def = $(if $(GRADE),$(PIN_DEF_$(1)))
+PIN_DEF_mbr_top := flow/mbr_top/pins.def
+pin_def = $(if $(or $(GRADE),$(filter mbr_top,$(1))),$(PIN_DEF_$(1)))
 
-# made by the 0.9 GHz grade's own rules where a grade's build needs them first
+# made by the 0.9 GHz grade's own rules where a grade's build needs it first
 ifneq ($(GRADE),)
 $(PIN_DEF_mbr_slice):
 	$(MAKE) GRADE= LEVEL=mbr_slice final
-$(PIN_DEF_mbr_top):
-	$(MAKE) GRADE= eco13
 endif
-
-# the rtl of a level; the 1.0 GHz grade's top has release 1.3's function, the rtl with
-# both releases' patches
-rtl_dir = $(if $(and $(GRADE),$(filter mbr_top,$(1))),$(ECO13_SOURCES)/rtl,rtl)
-rtl_ready = $(if $(and $(GRADE),$(filter mbr_top,$(1))),$(ECO13_SOURCES)/applied)
 
 # synthesis, redone when the rtl files of the level, its constraints or the script change
 define synth_rules
-$(BUILD)/$(1)/synth/inputs.md5: $(call rtl_ready,$(1)) FORCE
+$(BUILD)/$(1)/synth/inputs.md5: FORCE
 	@mkdir -p $$(@D)
-	@tclsh flow/rtl_files.tcl $(call rtl_dir,$(1)) $(1) "$(BLOCKS_$(1))" > $$(@D)/files.txt
+	@tclsh flow/rtl_files.tcl rtl $(1) "$(BLOCKS_$(1))" > $$(@D)/files.txt
 	@$(STAMP) $$@ $$(@D)/files.txt $$$$(cat $$(@D)/files.txt) $(call func_sdc,$(1)) \
 	  $(SYNTH_TOOL_FILES) flow/asap7.mk "$(BLOCKS_$(1))" "$(THREADS)"
 
@@ -109,7 +98,8 @@ REPORT_SCRIPTS := flow/mbr_top/slice_paths.tcl flow/mbr_top/bumps.tcl
 define stage_rules
 $(BUILD)/$(1)/$(2)/inputs.md5: $(3) $(call block_lefs,$(1)) $(call block_libs,$(1)) $(if $(filter floorplan,$(2)),$(call pin_def,$(1))) FORCE
 	@$(STAMP) $$@ $(3) flow/$(2).tcl $(4) $(FLOW_FILES) $$(filter-out $(REPORT_SCRIPTS),$$(wildcard flow/$(1)/*.tcl)) \
-	  $(call func_sdc,$(1)) $(call flow_sdc,$(1)) $(call grade_settings,$(1)) $(call block_lefs,$(1)) $(call block_libs,$(1)) "$(THREADS)"
+	  $(call func_sdc,$(1)) $(call flow_sdc,$(1)) $(call grade_settings,$(1)) $(call block_lefs,$(1)) $(call block_libs,$(1)) \
+	  $(if $(filter floorplan,$(2)),$(call pin_def,$(1))) "$(THREADS)"
 
 $(BUILD)/$(1)/$(2)/$(2).odb: $(BUILD)/$(1)/$(2)/inputs.md5
 	LEVEL=$(1) STAGE_IN=$(3) STAGE_OUT=$$(@D) STAGE_SDC=$(call flow_sdc,$(1)) PIN_DEF=$(call pin_def,$(1)) \
@@ -270,16 +260,13 @@ signoff-levels: all-levels sram-views
 	    --out $(SIGNOFF_OUT)/$${level}$(grade_suffix) || status=1; \
 	done; exit $$status
 
-# every configuration of both grades, releases 1.1 and 1.2 included, and the own checks of
-# release 1.3's top and of the 1.0 GHz grade's
+# both levels of both grades, and the own checks of each grade's top
 GRADE_SIGNOFF_FLAGS ?= --release
 
 signoff:
 	@status=0; \
 	$(MAKE) signoff-levels || status=1; \
-	$(MAKE) signoff-eco || status=1; \
-	$(MAKE) signoff-1-3 || status=1; \
-	$(MAKE) -k own-checks-1-3 || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) GRADE=1ghz SIGNOFF_FLAGS="$(GRADE_SIGNOFF_FLAGS)" signoff-levels || status=1; \
 	$(MAKE) GRADE=1ghz -k own-checks || status=1; \
 	exit $$status
@@ -290,7 +277,7 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 CI_GRADE_CHECKS ?= lock,design
 CI_JOBS ?= $(shell nproc)
 
-.PHONY: ci ci-signoff ci-slice ci-top ci-grade ci-eco ci-layout ci-early
+.PHONY: ci ci-signoff ci-slice ci-top ci-grade ci-layout ci-early
 
 # the slice's and the current top's checks and the slice's layout run side by side, since each keeps
 # only a few cores busy for most of its time. The bench runs at 1.111 ns; the 1.0 GHz grade's
@@ -305,19 +292,13 @@ ci-signoff: sram-views
 ci-slice:
 	$(SIGNOFF) run signoff/mbr_slice.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_slice
 
-# the current release's top, release 1.3, on its patched copy of the rtl, bench and model
-ci-top: eco13-sources
-	$(SIGNOFF) run signoff/mbr_top_1_3.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top_1_3
+ci-top:
+	$(SIGNOFF) run signoff/mbr_top.toml -j $(CI_JOBS) --only $(CI_CHECKS) --out $(BUILD)/ci/mbr_top
 
-# the 1.0 GHz grade's configurations, whose top reads its own copy of the patched sources
+# the 1.0 GHz grade's configurations
 ci-grade:
-	$(MAKE) GRADE=1ghz eco13-sources
 	$(SIGNOFF) run signoff/mbr_slice_1ghz.toml -j $(CI_JOBS) --only $(CI_GRADE_CHECKS) --out $(BUILD)/ci/mbr_slice_1ghz
 	$(SIGNOFF) run signoff/mbr_top_1ghz.toml -j $(CI_JOBS) --only $(CI_GRADE_CHECKS) --out $(BUILD)/ci/mbr_top_1ghz
-
-# the ECO of release 1.2 on its patched copy of the rtl, bench and model
-ci-eco: eco-sources
-	$(SIGNOFF) run signoff/mbr_top_eco.toml -j $(CI_JOBS) --only lock,design,bench --out $(BUILD)/ci/mbr_top_eco
 
 ci-layout:
 	$(MAKE) GRADE=1ghz ci-flow
@@ -339,12 +320,10 @@ HANDOFF_WORK = $(HANDOFF)_work
 HANDOFF_CORNERS := SS TT FF
 HANDOFF_MODES := func shift
 
-# each level's final layout and the sign-off run that read it. GRADE chooses the grade, the
-# 0.9 GHz one by default, whose top is release 1.3's second ECO on release 1.2's routed top;
-# there HANDOFF_TOP_LAYOUT=build/eco/final with HANDOFF_TOP_SIGNOFF=build/signoff/mbr_top_eco
-# hands off release 1.2's top instead
-HANDOFF_TOP_LAYOUT ?= $(if $(GRADE),$(BUILD)/mbr_top/final,$(BUILD)/eco13/final)
-HANDOFF_TOP_SIGNOFF ?= $(if $(GRADE),$(SIGNOFF_OUT)/mbr_top$(grade_suffix),$(SIGNOFF_OUT)/mbr_top_1_3)
+# each level's final layout and the sign-off run that read it, of the grade that GRADE
+# chooses, the 0.9 GHz one by default
+HANDOFF_TOP_LAYOUT ?= $(BUILD)/mbr_top/final
+HANDOFF_TOP_SIGNOFF ?= $(SIGNOFF_OUT)/mbr_top$(grade_suffix)
 HANDOFF_LAYOUT_mbr_slice := $(BUILD)/mbr_slice/final
 HANDOFF_LAYOUT_mbr_top = $(HANDOFF_TOP_LAYOUT)
 HANDOFF_SIGNOFF_mbr_slice := $(SIGNOFF_OUT)/mbr_slice$(grade_suffix)

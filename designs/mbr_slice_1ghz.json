@@ -30,33 +30,33 @@
   "bench": {
     "top": "mbr_tb",
     "files": [
-      "build/1ghz/eco13/src/rtl/mbr_top.v",
-      "build/1ghz/eco13/src/rtl/mbr_admission.v",
-      "build/1ghz/eco13/src/rtl/mbr_apb_bridge.v",
-      "build/1ghz/eco13/src/rtl/mbr_buckets.v",
-      "build/1ghz/eco13/src/rtl/mbr_config_register.v",
-      "build/1ghz/eco13/src/rtl/mbr_crossbar.v",
-      "build/1ghz/eco13/src/rtl/mbr_crossbar_queue.v",
-      "build/1ghz/eco13/src/rtl/mbr_egress.v",
-      "build/1ghz/eco13/src/rtl/mbr_egress_fifo.v",
-      "build/1ghz/eco13/src/rtl/mbr_egress_port.v",
-      "build/1ghz/eco13/src/rtl/mbr_ingress.v",
-      "build/1ghz/eco13/src/rtl/mbr_ingress_age.v",
-      "build/1ghz/eco13/src/rtl/mbr_lanes.v",
-      "build/1ghz/eco13/src/rtl/mbr_occupancy.v",
-      "build/1ghz/eco13/src/rtl/mbr_park.v",
-      "build/1ghz/eco13/src/rtl/mbr_registers.v",
-      "build/1ghz/eco13/src/rtl/mbr_release.v",
-      "build/1ghz/eco13/src/rtl/mbr_reset_control.v",
-      "build/1ghz/eco13/src/rtl/mbr_reset_sync.v",
-      "build/1ghz/eco13/src/rtl/mbr_reweight.v",
-      "build/1ghz/eco13/src/rtl/mbr_sp_256x64.v",
-      "build/1ghz/eco13/src/rtl/mbr_sync2.v",
-      "build/1ghz/eco13/src/model/mbr_model.sv",
-      "build/1ghz/eco13/src/tb/mbr_tb.sv"
+      "rtl/mbr_top.v",
+      "rtl/mbr_admission.v",
+      "rtl/mbr_apb_bridge.v",
+      "rtl/mbr_buckets.v",
+      "rtl/mbr_config_register.v",
+      "rtl/mbr_crossbar.v",
+      "rtl/mbr_crossbar_queue.v",
+      "rtl/mbr_egress.v",
+      "rtl/mbr_egress_fifo.v",
+      "rtl/mbr_egress_port.v",
+      "rtl/mbr_ingress.v",
+      "rtl/mbr_ingress_age.v",
+      "rtl/mbr_lanes.v",
+      "rtl/mbr_occupancy.v",
+      "rtl/mbr_park.v",
+      "rtl/mbr_registers.v",
+      "rtl/mbr_release.v",
+      "rtl/mbr_reset_control.v",
+      "rtl/mbr_reset_sync.v",
+      "rtl/mbr_reweight.v",
+      "rtl/mbr_sp_256x64.v",
+      "rtl/mbr_sync2.v",
+      "model/mbr_model.sv",
+      "tb/mbr_tb.sv"
     ],
     "inc": [
-      "build/1ghz/eco13/src/tb"
+      "tb"
     ],
     "data": [],
     "seconds": 40,
@@ -78,7 +78,7 @@
     "instance": "dut.u_slice0"
   },
   "spec": "doc/plan.rst",
-  "model": "build/1ghz/eco13/src/model/mbr_model.sv",
+  "model": "model/mbr_model.sv",
   "macros": [
     "fakeregfile_128x64"
   ],

@@ -74,17 +74,17 @@
   "seconds": 40,
   "plusargs": [
    "+test=workload +seed=1",
-   "+test=latency,batches +seed=1",
-   "+test=order +seed=1",
+   "+test=latency,batches,order +seed=1",
    "+test=bucket,buckets +seed=1",
    "+test=throttle,fill +seed=1",
    "+test=park,older,outside +seed=1",
-   "+test=starve +seed=1",
-   "+test=reweight,rowrun +seed=1",
-   "+test=credits,apb +seed=1",
+   "+test=starve,corereset,backtoback +seed=1",
+   "+test=reweight +seed=1",
+   "+test=rowrun +seed=1",
+   "+test=credits,fetch,apb +seed=1",
    "+test=reset,beside,flush +seed=1",
    "+test=parked,lowest +seed=1",
-   "+test=parkflow +seed=1"
+   "+test=parkflow,apberr +seed=1"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1,40 +1,40 @@
 {
  "top": "mbr_top",
  "files": [
-  "build/1ghz/eco13/src/rtl/mbr_top.v",
-  "build/1ghz/eco13/src/rtl/mbr_admission.v",
-  "build/1ghz/eco13/src/rtl/mbr_apb_bridge.v",
-  "build/1ghz/eco13/src/rtl/mbr_buckets.v",
-  "build/1ghz/eco13/src/rtl/mbr_clock_gate.v",
-  "build/1ghz/eco13/src/rtl/mbr_config_register.v",
-  "build/1ghz/eco13/src/rtl/mbr_crossbar.v",
-  "build/1ghz/eco13/src/rtl/mbr_crossbar_queue.v",
-  "build/1ghz/eco13/src/rtl/mbr_egress.v",
-  "build/1ghz/eco13/src/rtl/mbr_egress_fifo.v",
-  "build/1ghz/eco13/src/rtl/mbr_egress_port.v",
-  "build/1ghz/eco13/src/rtl/mbr_ingress.v",
-  "build/1ghz/eco13/src/rtl/mbr_ingress_age.v",
-  "build/1ghz/eco13/src/rtl/mbr_lanes.v",
-  "build/1ghz/eco13/src/rtl/mbr_occupancy.v",
-  "build/1ghz/eco13/src/rtl/mbr_park.v",
-  "build/1ghz/eco13/src/rtl/mbr_registers.v",
-  "build/1ghz/eco13/src/rtl/mbr_release.v",
-  "build/1ghz/eco13/src/rtl/mbr_reset_control.v",
-  "build/1ghz/eco13/src/rtl/mbr_reset_sync.v",
-  "build/1ghz/eco13/src/rtl/mbr_reweight.v",
-  "build/1ghz/eco13/src/rtl/mbr_rf_128x64.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_enqueue.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_first.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_input.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_pick.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_rows.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_rr.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_selector.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_slot.v",
-  "build/1ghz/eco13/src/rtl/mbr_slice_window.v",
-  "build/1ghz/eco13/src/rtl/mbr_sp_256x64.v",
-  "build/1ghz/eco13/src/rtl/mbr_sync2.v"
+  "rtl/mbr_top.v",
+  "rtl/mbr_admission.v",
+  "rtl/mbr_apb_bridge.v",
+  "rtl/mbr_buckets.v",
+  "rtl/mbr_clock_gate.v",
+  "rtl/mbr_config_register.v",
+  "rtl/mbr_crossbar.v",
+  "rtl/mbr_crossbar_queue.v",
+  "rtl/mbr_egress.v",
+  "rtl/mbr_egress_fifo.v",
+  "rtl/mbr_egress_port.v",
+  "rtl/mbr_ingress.v",
+  "rtl/mbr_ingress_age.v",
+  "rtl/mbr_lanes.v",
+  "rtl/mbr_occupancy.v",
+  "rtl/mbr_park.v",
+  "rtl/mbr_registers.v",
+  "rtl/mbr_release.v",
+  "rtl/mbr_reset_control.v",
+  "rtl/mbr_reset_sync.v",
+  "rtl/mbr_reweight.v",
+  "rtl/mbr_rf_128x64.v",
+  "rtl/mbr_slice.v",
+  "rtl/mbr_slice_enqueue.v",
+  "rtl/mbr_slice_first.v",
+  "rtl/mbr_slice_input.v",
+  "rtl/mbr_slice_pick.v",
+  "rtl/mbr_slice_rows.v",
+  "rtl/mbr_slice_rr.v",
+  "rtl/mbr_slice_selector.v",
+  "rtl/mbr_slice_slot.v",
+  "rtl/mbr_slice_window.v",
+  "rtl/mbr_sp_256x64.v",
+  "rtl/mbr_sync2.v"
  ],
  "inc": [],
  "clocks": [
@@ -64,11 +64,11 @@
  "bench": {
   "top": "mbr_tb",
   "files": [
-   "build/1ghz/eco13/src/model/mbr_model.sv",
-   "build/1ghz/eco13/src/tb/mbr_tb.sv"
+   "model/mbr_model.sv",
+   "tb/mbr_tb.sv"
   ],
   "inc": [
-   "build/1ghz/eco13/src/tb"
+   "tb"
   ],
   "data": [],
   "seconds": 40,
@@ -89,7 +89,7 @@
   "timescale": "1ns/1ps"
  },
  "spec": "doc/plan.rst",
- "model": "build/1ghz/eco13/src/model/mbr_model.sv",
+ "model": "model/mbr_model.sv",
  "macros": [
   "fakeram_256x64",
   "fakeregfile_128x64",

@@ -199,11 +199,13 @@ The 1.0 GHz grade
 The 1.0 GHz grade keeps this floorplan at both levels: the outlines, cores,
 rows, SRAM and slice places, the monitor site, the power grid and the bumps
 come from the same settings. The pins are chosen by ``place_pins`` from the
-netlist, so a new netlist would move them. The grade's floorplan therefore
-replaces every signal pin, after ``place_pins``, with the shape and layer
-that the 0.9 GHz grade's final DEF gives it: the slice's from the 0.9 GHz
-slice, the top's from release 1.3's top. The ``frozen`` checks of both
-configurations compare pins, pin order and outline with those DEFs.
+netlist, so a new netlist would move them. The floorplan therefore replaces
+every signal pin, after ``place_pins``, with the shape and layer of a fixed
+source: the 1.0 GHz slice's from the 0.9 GHz slice's final DEF, and the top's
+in both grades from release 1.3's final top, whose outline and pins
+flow/mbr_top/pins.def holds (written by scripts/def_pins.py). The ``frozen``
+checks of the 1.0 GHz configurations compare pins, pin order and outline with
+the 0.9 GHz final DEFs.
 
 Pins
 ----

@@ -24,15 +24,12 @@ Hand-off
 --------
 
 ``make handoff`` writes the views of both levels from their routed databases
-and takes each level's parasitics from the sign-off run that read its layout.
-The top is that of release 1.3, the second ECO, on the routed top of release
-1.2, with its layout in build/eco13/final and its sign-off run in
-build/signoff/mbr_top_1_3. The make variables ``HANDOFF_TOP_LAYOUT`` and
-``HANDOFF_TOP_SIGNOFF`` name another pair of folders, for example
-build/eco/final and build/signoff/mbr_top_eco for the top of release 1.2, or
-build/mbr_top/final and build/signoff/mbr_top for that of release 1.1. The
-slice's views are included so that the block can be timed flat across both
-levels.
+and takes each level's parasitics from the sign-off run that read its layout:
+the top's layout in build/mbr_top/final and its sign-off run in
+build/signoff/mbr_top for the 0.9 GHz grade, and the same folders under
+build/1ghz for the 1.0 GHz grade. The make variables ``HANDOFF_TOP_LAYOUT``
+and ``HANDOFF_TOP_SIGNOFF`` name another pair of folders. The slice's views
+are included so that the block can be timed flat across both levels.
 
 ========================= ======================================================
 Files, for each level     Contents
@@ -90,10 +87,10 @@ ECO's sign-off run does not exist yet.
 Speed grades
 ------------
 
-The block comes in two grades of the same function, release 1.3's: the
-0.9 GHz grade, whose top is release 1.3's ECO'd top, and the 1.0 GHz grade,
-built anew at both levels from the same RTL (configurations ``mbr_slice_1ghz``
-and ``mbr_top_1ghz``). The chip's floorplan takes either in the same place.
+The block comes in two grades of the same function, built from the same RTL
+at both levels: the 0.9 GHz grade (configurations ``mbr_slice`` and
+``mbr_top``) and the 1.0 GHz grade (``mbr_slice_1ghz`` and ``mbr_top_1ghz``).
+The chip's floorplan takes either in the same place.
 
 ======================================== ===================================================
 Same in both grades                      Different

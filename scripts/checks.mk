@@ -14,12 +14,9 @@ own-checks: xcheck slvt-share scan-shift flat-timing flat-timing-slew-case slice
 # no control output X or Z after reset, rtl and netlists
 XCHECK := python3 scripts/xcheck.py
 
-# the 1.0 GHz grade's top has the rtl with both releases' patches
-GRADE_RTL_REPLACE = $(if $(GRADE),$(foreach file,$(ECO13_RTL_FILES),--replace $(file)=$(ECO13_SOURCES)/$(file)))
-
-xcheck: $(if $(GRADE),eco13-sources)
+xcheck:
 	$(XCHECK) --level mbr_slice --out $(CHECKS)/xcheck/mbr_slice_rtl
-	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_rtl $(GRADE_RTL_REPLACE)
+	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_rtl
 	$(XCHECK) --level mbr_slice --out $(CHECKS)/xcheck/mbr_slice_synth --netlist $(BUILD)/mbr_slice/synth/synth.v
 	$(XCHECK) --level mbr_top --out $(CHECKS)/xcheck/mbr_top_synth \
 	  --netlist $(BUILD)/mbr_top/synth/synth.v --netlist $(BUILD)/mbr_slice/synth/synth.v
