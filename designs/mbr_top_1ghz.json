@@ -79,7 +79,7 @@
    "+test=throttle,fill +seed=1",
    "+test=park,older,outside +seed=1",
    "+test=starve,corereset,backtoback +seed=1",
-   "+test=reweight +seed=1",
+   "+test=reweight,stallrate +seed=1",
    "+test=rowrun +seed=1",
    "+test=credits,fetch,apb +seed=1",
    "+test=reset,beside,flush +seed=1",

@@ -93,7 +93,9 @@ different cycles, the earlier one is older, whatever its port.
 ``req_throttle[i]`` asks the L2 slices to stop sending requests of instance
 ``i``. The bit is a register loaded from the count of the park queue of
 instance ``i``. It rises at the edge at which the queue holds 8 entries or
-more, and falls at the edge at which it holds 6 or fewer. It is 0 during a
+more, and falls at the edge at which it holds 6 or fewer, all of them in the
+queue's flops. A queue that has spilled into the park SRAMs keeps the bit high
+until those entries are back in flops. It is 0 during a
 core reset. An L2 that samples the bit high at edge ``x`` must offer no
 request of the instance after edge ``x + 8``, and may offer again once it
 samples the bit low. Up to 16 requests of the instance can therefore be

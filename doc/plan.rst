@@ -630,8 +630,11 @@ shared by 8 instances                    3            2          33%
 The share is the spill over the entries that the instance releases between
 two rises of its bit (the overshoot plus 3, from 9 down to 6). An L2 that
 serves one instance at a time in bursts of 11 cycles would spill most of its
-traffic, and the block would then fall to one request per cycle, as the
-earlier design did with any backlog. An L2 that spreads its requests over the
+traffic. A spilled queue refills one entry per cycle, so its instance issues
+at most one request per cycle until the spill has drained, and the throttle
+stays high until then (see Throttle). New requests of the instance therefore
+never park behind a spill, and the queue returns to its flops and to two
+releases per cycle. An L2 that spreads its requests over the
 instances that it may send, as the L2 slices of a memory partition do,
 spills a third or less, and less still since the figures leave out the
 releases during the 11 cycles. ``test=parked`` measures the sustained rate with
@@ -643,7 +646,9 @@ which both ports offer a request and two releases or admissions are possible
 therefore moves two requests.
 
 The bit falls at a count of 6, or 5 when two releases leave the same cycle,
-so that the queue does not run empty before new requests arrive. After the
+so that the queue does not run empty before new requests arrive. A queue
+that has spilled holds the bit until its spill has drained, by which time it
+holds at most the 10 entries of its window. After the
 fall the L2 samples the bit at the next edge, resumes within 8 cycles, and its
 requests park two edges after acceptance, about 11 cycles in all. A queue that
 releases at up to 5 / 11 (0.45) requests per cycle does not run empty
@@ -665,7 +670,12 @@ Throttle
 ``i``. It is a register loaded from the count of park queue ``i`` after the
 cycle's pushes and releases, so it rises at the edge at which the count
 reaches 8 or more and falls at the edge at which the count drops to 6 or
-below. The L2 samples it at the following edge. It is 0 during a core reset
+below. It falls only in a cycle in which no entry of the queue lies beyond the
+flop window (``fetch = tail``) and no refill of the queue is on its way, and
+otherwise stays high. A queue that has spilled refills at most one entry per
+cycle, so while the bit stays high the queue drains back into its flops, and
+the next requests of the instance enter the window rather than park behind
+the spill. The L2 samples it at the following edge. It is 0 during a core reset
 and after it, until a queue fills again.
 
 ============================================================ ==========
