@@ -4,8 +4,9 @@
 # edges; sign-off holds scan enable and scan mode by case analysis in each of its modes
 source [file join [file dirname [info script]] mbr_top_1ghz_func.sdc]
 
-# both pins are constant in the functional mode and are timed at 10 ns in shift, so at
-# 1.0 ns their paths get the whole period rather than the request ports' budget
+# both pins are held by case analysis in each sign-off mode, at 0 in func and at 1 in
+# shift, so no sign-off mode times them; here their paths get the whole period at 1.0 ns
+# rather than the request ports' budget
 unset_case_analysis [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]

@@ -7,7 +7,7 @@ SLICES := u_slice0 u_slice1 u_slice2 u_slice3
 export STA
 
 .PHONY: own-checks own-checks-cases xcheck slvt-share scan-shift flat-timing flat-timing-trial flat-timing-trial-top flat-timing-slew-case \
-  xcheck-case slvt-share-case scan-shift-case flat-timing-case slice-budgets slice-budgets-case
+  flat-timing-derate-case xcheck-case slvt-share-case scan-shift-case flat-timing-case slice-budgets slice-budgets-case
 
 own-checks: xcheck slvt-share scan-shift flat-timing flat-timing-slew-case slice-budgets slice-budgets-case
 
@@ -51,11 +51,13 @@ FLAT_TIMING := python3 scripts/flat_timing.py --clock-slew-ps 60
 # every sign-off run lies under build/signoff, named after its configuration
 SIGNOFF_OUT := build/signoff
 FLAT_MODES = --sdc func=$(call func_sdc,$(1)) --sdc shift=constraints/$(1)_shift.sdc
+# the slices' register files, which the top's own constraints never see
+FLAT_TOP_AFTER := --sdc-after constraints/mbr_top_flat.sdc
 TOP_RUN = $(SIGNOFF_OUT)/mbr_top$(grade_suffix)
 SLICE_RUN = $(SIGNOFF_OUT)/mbr_slice$(grade_suffix)
 
 flat-timing:
-	$(FLAT_TIMING) --top mbr_top --out $(CHECKS)/flat_timing/mbr_top $(call FLAT_MODES,mbr_top) \
+	$(FLAT_TIMING) --top mbr_top --out $(CHECKS)/flat_timing/mbr_top $(call FLAT_MODES,mbr_top) $(FLAT_TOP_AFTER) \
 	  --netlist $(TOP_RUN)/layout/final.v \
 	  --spef SS=$(TOP_RUN)/parasitics/SS.spef --spef FF=$(TOP_RUN)/parasitics/FF.spef \
 	  --block-netlist mbr_slice=$(SLICE_RUN)/layout/final.v \
@@ -104,7 +106,7 @@ flat-timing-trial: $(CHECKS)/flat_trial/mbr_slice.spef
 	  --netlist $(BUILD)/mbr_slice/place/place.v --spef SS=$< --spef FF=$<
 
 flat-timing-trial-top: $(CHECKS)/flat_trial/mbr_top.spef $(CHECKS)/flat_trial/mbr_slice.spef
-	$(FLAT_TIMING) --estimated --top mbr_top --out $(CHECKS)/flat_trial/mbr_top $(call FLAT_MODES,mbr_top) \
+	$(FLAT_TIMING) --estimated --top mbr_top --out $(CHECKS)/flat_trial/mbr_top $(call FLAT_MODES,mbr_top) $(FLAT_TOP_AFTER) \
 	  --netlist $(BUILD)/mbr_top/place/place.v --spef SS=$< --spef FF=$< \
 	  --block-netlist mbr_slice=$(BUILD)/mbr_slice/place/place.v \
 	  --block-spef SS=$(word 2,$^) --block-spef FF=$(word 2,$^)
@@ -116,7 +118,7 @@ expect_fail = mkdir -p $(CHECKS)/cases; \
   if grep -q "$(3)" $(CHECKS)/cases/$(2).log; then echo "$(2): failed as it should"; \
   else echo "$(2): failed, but not on its fault"; exit 1; fi
 
-own-checks-cases: xcheck-case slvt-share-case scan-shift-case flat-timing-case
+own-checks-cases: xcheck-case slvt-share-case scan-shift-case flat-timing-case flat-timing-derate-case
 
 # the slice alone from its sign-off run, held to a clock-pin slew that no tree meets
 flat-timing-slew-case:
@@ -127,6 +129,10 @@ flat-timing-slew-case:
 # the issue side held to 200 ps, which no copy meets
 slice-budgets-case:
 	@$(call expect_fail,$(call slice_budget_run,func,iss=200,$(CHECKS)/cases/slice_budgets),slice_budgets,iss .*FAILED over its share)
+
+# the register files' derate read where none is linked
+flat-timing-derate-case:
+	@$(call expect_fail,$(STA) -no_init -no_splash -exit tests/cases/flat_derate_no_regfile.tcl,flat_timing_derate,no fakeregfile_128x64 among the linked libraries)
 
 xcheck-case:
 	@$(call expect_fail,$(XCHECK) --level mbr_slice --out $(CHECKS)/cases/xcheck \

@@ -56,6 +56,8 @@ def main():
     parser.add_argument("--block-netlist", action="append", default=[], metavar="MODULE=FILE")
     parser.add_argument("--block-spef", action="append", default=[], metavar="CORNER=FILE")
     parser.add_argument("--sdc", action="append", required=True, metavar="MODE=FILE")
+    parser.add_argument("--sdc-after", action="append", default=[], metavar="FILE",
+                        help="constraints read after each mode's own, for cells that only the flat netlist holds")
     parser.add_argument("--out", required=True)
     parser.add_argument("--estimated", action="store_true", help="accept parasitics that were not extracted")
     parser.add_argument("--clock-slew-ps", type=float, required=True,
@@ -73,7 +75,7 @@ def main():
     macros = os.environ.get("MACRO_LIBS", "").split()
 
     # every input is there and of the kind asked for
-    files = [args.netlist, *blocks.values(), *modes.values(), *macros]
+    files = [args.netlist, *blocks.values(), *modes.values(), *args.sdc_after, *macros]
     for corner in CORNERS:
         if corner not in spefs:
             verdict(False, f"no parasitics of {args.top} for {corner}")
@@ -110,7 +112,8 @@ def main():
             environment = dict(os.environ, FLAT_CORNER=corner, FLAT_MODE=mode, FLAT_OUT=str(out / f"{mode}_{corner}"),
                                FLAT_LIBS=" ".join(libraries[corner]), FLAT_MACRO_LIBS=" ".join(macros),
                                FLAT_NETLISTS=" ".join([*blocks.values(), args.netlist]), FLAT_TOP=args.top,
-                               FLAT_SPEFS=" ".join(entries), FLAT_SDC=sdc)
+                               FLAT_SPEFS=" ".join(entries), FLAT_SDC=sdc,
+                               FLAT_SDC_AFTER=" ".join(args.sdc_after))
             jobs.append((mode, corner, sta + ["-no_init", "-no_splash", "-exit", script], environment))
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(lambda job: (job[0], job[1], *session(job[2], job[3], out / f"{job[0]}_{job[1]}", args.timeout)), jobs))

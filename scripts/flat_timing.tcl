@@ -61,6 +61,9 @@ puts "FLAT annotation unannotated loaded $loaded unloaded $unloaded"
 # the mode's constraints on the built clock trees
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
+foreach file $::env(FLAT_SDC_AFTER) {
+    read_sdc $file
+}
 set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 4 > $out/setup.rpt
