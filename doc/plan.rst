@@ -1459,6 +1459,11 @@ scripts and database of release 1.1 stay as they are, the RTL change is a
 patch applied to a copy, and a scripted stage after the final stage edits the
 routed database. The slices are unchanged.
 
+The RTL in the tree now holds this patch and release 1.3's, and the top of
+each grade is laid out from it (see Park queues, Throttle). The ECO stages of
+releases 1.2 and 1.3 described here and in the next section are no longer part
+of the build, and run at commit 955c6fa.
+
 Change at the ports
 ~~~~~~~~~~~~~~~~~~~
 
