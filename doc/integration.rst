@@ -116,13 +116,17 @@ sign-off runs of its own grade. The chip must time the block with the Liberty
 models, parasitics and constraints of the grade that it places; a 0.9 GHz
 model read at 1.0 ns describes another layout.
 
-The hand-off of the 1.0 GHz grade's development layouts (runs/grade_1ghz_1.rst)
-counts the ``clk`` ports from
-``u_registers/g_bucket[23].u_burst.value[8]$_SDFF_PP0_/CLK``, reached at
-269.0, 202.7 and 166.0 ps at SS, TT and FF, and the ``apb_clk`` ports from
-``u_apb/apb_prdata[11]$_SDFFE_PP0P_/CLK``, at 58.9, 43.0 and 34.6 ps. In
-``func`` the bound of ``rst_n`` and of the paths between the clocks is
-1,000 ps in this grade.
+The port budgets count from a register's clock pin, which each hand-off
+names. In the hand-offs of runs/park_throttle_1.rst, the 0.9 GHz top counts
+the ``clk`` ports from
+``u_admission.u_park/g_window[6].g_bank[0].g_row[2].row_data[33]$_DFF_P_/CLK``,
+reached at 286.4, 217.8 and 179.6 ps at SS, TT and FF, and the ``apb_clk``
+ports from ``u_apb/apb_prdata[26]$_SDFFE_PP0P_/CLK``, at 55.9, 41.0 and
+33.0 ps. The 1.0 GHz top counts them from
+``u_egress.g_slice[3].u_fifo0/g_entry[1].data[56]$_DFF_P_/CLK``, at 262.8,
+198.2 and 162.7 ps, and from ``u_apb/apb_prdata[4]$_SDFFE_PP0P_/CLK``, at
+57.8, 42.1 and 34.0 ps. In ``func`` the bound of ``rst_n`` and of the paths
+between the clocks is 1,000 ps in the 1.0 GHz grade.
 
 Outline and placement
 ---------------------

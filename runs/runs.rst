@@ -79,6 +79,10 @@ CI dry run, alone             3ad63ac   CI         --        --       --        
 slice 1.0 GHz, release 1.4    955c6fa   sign-off   +41.0     0        +8.6      --         0         21,893   3,198      release_1_4.rst
 top 1.0 GHz, release 1.4      955c6fa   sign-off   +14.5     0        +11.9     --         0         59,363   9,962      release_1_4.rst
 own checks 9, 1.0 GHz         955c6fa   own checks +14.5     0        +6.1      --         --        --       --         release_1_4.rst
+top 0.9 GHz, throttle         a8021d5   sign-off   +40.9     0        +11.8     143        0         56,614   9,726      park_throttle_1.rst
+top 0.9 GHz, throttle, 2      dc9ab4d   sign-off   +40.9     0        +11.8     143        0         56,614   9,726      park_throttle_1.rst
+slice 1.0 GHz, throttle       dc9ab4d   sign-off   +41.0     0        +8.6      --         0         21,893   3,198      park_throttle_1.rst
+top 1.0 GHz, throttle         dc9ab4d   sign-off   +31.3     0        +12.0     103        0         58,631   9,854      park_throttle_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it

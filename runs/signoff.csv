@@ -40,19 +40,20 @@ mbr_top,bench_latency_slice1,9
 mbr_top,bench_latency_slice2,9
 mbr_top,bench_latency_slice3,9
 mbr_top,bench_parked_issue_per_kcycle,1998
-mbr_top,cell_area_um2,9740.01
+mbr_top,bench_stall_issue_per_kcycle,2000
+mbr_top,cell_area_um2,9726.22
 mbr_top,core_area_um2,57310.1
 mbr_top,die_area_um2,58349.2
 mbr_top,excepted_endpoints,260
 mbr_top,exceptions,16
-mbr_top,hold_slack_ns,0.010248
+mbr_top,hold_slack_ns,0.011844
 mbr_top,max_delays_ns,11.111
 mbr_top,period_ns,1.111
-mbr_top,power_mw,72.4186
-mbr_top,setup_slack_ns,0.049437
-mbr_top,synth_cells,48391
+mbr_top,power_mw,72.7907
+mbr_top,setup_slack_ns,0.040851
+mbr_top,synth_cells,47689
 mbr_top,timed_endpoints,56148
-mbr_top,wire_length_um,569052
+mbr_top,wire_length_um,565033
 mbr_top_1_3,bench_issue_per_kcycle,1999
 mbr_top_1_3,bench_latency_slice0,9
 mbr_top_1_3,bench_latency_slice1,9
@@ -78,19 +79,20 @@ mbr_top_1ghz,bench_latency_slice1,9
 mbr_top_1ghz,bench_latency_slice2,9
 mbr_top_1ghz,bench_latency_slice3,9
 mbr_top_1ghz,bench_parked_issue_per_kcycle,1998
-mbr_top_1ghz,cell_area_um2,9962.44
+mbr_top_1ghz,bench_stall_issue_per_kcycle,2000
+mbr_top_1ghz,cell_area_um2,9854.36
 mbr_top_1ghz,core_area_um2,57310.1
 mbr_top_1ghz,die_area_um2,58349.2
 mbr_top_1ghz,excepted_endpoints,260
 mbr_top_1ghz,exceptions,16
-mbr_top_1ghz,hold_slack_ns,0.011894
+mbr_top_1ghz,hold_slack_ns,0.011958
 mbr_top_1ghz,max_delays_ns,11
 mbr_top_1ghz,period_ns,1
-mbr_top_1ghz,power_mw,76.4952
-mbr_top_1ghz,setup_slack_ns,0.014528
-mbr_top_1ghz,synth_cells,47993
+mbr_top_1ghz,power_mw,76.2934
+mbr_top_1ghz,setup_slack_ns,0.031276
+mbr_top_1ghz,synth_cells,48130
 mbr_top_1ghz,timed_endpoints,56148
-mbr_top_1ghz,wire_length_um,569960
+mbr_top_1ghz,wire_length_um,564801
 mbr_top_eco,bench_issue_per_kcycle,1999
 mbr_top_eco,bench_latency_slice0,9
 mbr_top_eco,bench_latency_slice1,9
