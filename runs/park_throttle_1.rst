@@ -221,11 +221,11 @@ What failed or went unchecked
   ``mbr_top_1ghz`` was then run with ``--record`` at once, so neither top has
   a run with the release bars since the change. ``mbr_top`` stays
   ``SIGNOFF OPEN`` on the cell goal in any case.
-* ``mbr_slice``'s whole run was made at 0c92d9d, before test=rowrun grew
-  (a8021d5); a run of its bench, coverage, mutant and
-  gate-level checks on the final tree, beside the 1.0 GHz top's run, was
-  stopped unfinished after an hour, to land, so the slice configuration's
-  bench at the final commit has not been through the sign-off command.
+* ``mbr_slice``'s first whole run was made at 0c92d9d, before test=rowrun
+  grew (a8021d5). A partial run of its bench on the final tree, beside the
+  1.0 GHz top's run, was stopped unfinished after an hour; a whole run alone
+  at 09c7eb0 then gave ``SIGNOFF PASS`` again (runs/reports/mbr_slice_park_throttle_1.txt),
+  and ``make handoff`` was made again on it.
 * A Verilator build of the mutant bench with the new test=rowrun, meant to
   show the catch of mutant 90 before the sign-off runs, was stopped after an
   hour of compiling; the sign-off runs' own mutant checks showed it instead.
