@@ -83,6 +83,8 @@ top 0.9 GHz, throttle         a8021d5   sign-off   +40.9     0        +11.8     
 top 0.9 GHz, throttle, 2      dc9ab4d   sign-off   +40.9     0        +11.8     143        0         56,614   9,726      park_throttle_1.rst
 slice 1.0 GHz, throttle       dc9ab4d   sign-off   +41.0     0        +8.6      --         0         21,893   3,198      park_throttle_1.rst
 top 1.0 GHz, throttle         dc9ab4d   sign-off   +31.3     0        +12.0     103        0         58,631   9,854      park_throttle_1.rst
+slice 0.9 GHz, throttle       0c92d9d   sign-off   +35.1     0        +14.8     --         0         22,153   3,216      park_throttle_1.rst
+slice 0.9 GHz, throttle, 2    09c7eb0   sign-off   +35.1     0        +14.8     --         0         22,153   3,216      park_throttle_1.rst
 ============================= ========= ========== ========= ======== ========= ========== ========= ======== ========== ==========================
 
 Commits marked * are working copies before that commit, which differ from it
